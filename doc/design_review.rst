@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who worked concrete cases through it. A second reading of the plan found R16
+and R17. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three DELETEs on one path through levels 4 to 6 in one cycle: the third
+       takes the second's old child value, so one tag leaves twice and one
+       never.
+     - serious
+     - The steps at levels 4 to 8 are a chain of up to five operations; each
+       step compares all of at most 11 registered candidates in parallel.
+     - heap model, R1 cases; heap unit bench; bench run ``random``
+   * - R2
+     - Two INSERTs through one level-6 node: the second takes the least of the
+       entry and the children as the first one's node, and loses the node's
+       own value.
+     - serious
+     - After an INSERT the node is the lesser of its own value and the entry,
+       which ends the chain.
+     - heap model, R2 pairs; heap unit bench
+   * - R3
+     - One macro of the session table flooded with maximal increments: V passes
+       2^31 and an idle session's stale F compares as ahead.
+     - serious
+     - F and V are 56 bits; the sweep rewrites every entry at least once in
+       2^27 cycles and takes a slot of its own after 65,536 blocked slots.
+     - tag model; bench run ``flood``
+   * - R4
+     - A weight write while its session streams: messages read before the
+       write multiply by the old weight and write it back.
+     - serious
+     - The bypass forwards the whole word, W into T3 and F into T4; a weight
+       write carries its W from T0.
+     - bench run ``weights``
+   * - R5
+     - A core reset with a full heap leaves old entries in the heap macros; a
+       later delete promotes a dropped handle.
+     - serious
+     - The 256-cycle initialization clears all eight heap macros as well as the
+       session table.
+     - bench run ``core_reset``; gate-level runs from random memory contents
+   * - R6
+     - ``rst_n`` falls just after an edge; the registered ``in_ready`` stays
+       high one more edge and a descriptor is taken while the FIFO clears.
+     - serious
+     - The reset synchronizer's output closes ``in_ready`` and ``out_valid`` in
+       the cycle it asserts, one edge before the flops reset.
+     - bench run ``core_reset``
+   * - R7
+     - The first AHB-Lite write after ``hresetn`` rises completes with OKAY
+       while the slave is still in reset, and is lost.
+     - serious
+     - The address phase is captured in flops without reset and
+       ``hreadyout`` stays low until the synchronizer releases.
+     - bench runs ``core_reset``, ``fabric_reset``
+   * - R8
+     - ``hresetn`` falls just before the edge at which the slave loads a weight
+       write; the request rises with cleared data and the core writes W = 0.
+     - serious
+     - Each reset synchronizer asserts and releases on its clock edge, so the
+       reset is a timed path; the payload has no reset (R17).
+     - bench run ``fabric_reset``; reset paths timed in both modes
+   * - R9
+     - A REPLACE whose entry is earlier than the root pops the root first, and
+       V steps back.
+     - minor
+     - The entry goes straight to the egress and the heap is unchanged.
+     - heap model, R9 case; tag order check of every bench run
+   * - R10
+     - The throughput goal has 0.04% margin; a window from the first ingress
+       transfer fails it.
+     - minor
+     - The workload measures from the first to the last pop of a steady window
+       of at least 10,000 cycles.
+     - bench run ``workload``
+   * - R11
+     - The size ceiling was set against the placed target.
+     - minor
+     - The locked ceiling is 76,000 synthesized cells; the placed count is
+       held by the project's own count.
+     - size check at synthesis; run table
+   * - R12
+     - The clock-layer check could never read zero, since every pin is on M1.
+     - minor
+     - The via stack and landing pad at each pin are allowed.
+     - clock-layer check on the routed database, and once on a bad one
+   * - R13
+     - The outline was given as a die at 53% core utilization.
+     - minor
+     - The core is sized at 56% from the synthesized area; the die adds its
+       margin.
+     - floorplan check in CI
+   * - R14
+     - Direct weight registers do not fit a 4 KB window.
+     - minor
+     - Weights are written and read through ``SESSION`` and ``WEIGHT``.
+     - bench run ``weights``
+   * - R15
+     - The level-4 flop step is the tightest path, 1,100 to 1,190 ps against
+       1,126 ps.
+     - minor
+     - Children of both candidates are fetched a cycle early in the flop
+       levels; parallel compares; SLVT within the 32% cap.
+     - placed timing at SS, run records
+   * - R16
+     - Session A (L = 4,095, W = 255) and B (L = 1, W = 1) alternate with an
+       empty heap. B is tagged from a V that A's pop has not yet reached, pops
+       after A, and V falls back to B's tag. F of A gains 1,044,225 a round and
+       V only 1, so after 2,057 rounds A is over 2^31 ahead and the 32-bit
+       order breaks.
+     - serious
+     - V moves only forward: a popped tag earlier than V leaves V unchanged.
+     - tag model, V-order case; bench run ``vtime``
+   * - R17
+     - A fabric reset clears the request data while the core samples it, and
+       the core writes a mixture of old and cleared bits as a weight.
+     - serious
+     - The payload flops have no reset and are loaded only when a request
+       starts; after a fabric reset no request starts until the acknowledge
+       of the old one is seen low.
+     - bench run ``fabric_reset``; crossing check on the netlist

@@ -1,0 +1,353 @@
+wfq specification
+=================
+
+wfq is the weighted fair-queue scheduler of the order gateway. It sits between
+the client-side session logic and the 100 GbE link to the matching engine. It
+takes message descriptors from eight 25 GbE client ports, gives each message a
+finish tag from the weight of its session, and hands the messages to the
+egress in tag order. It is one flat block on ASAP7, closed for the long-life
+grade at 850 MHz, with about 47,000 placed standard cells and 12 SRAM macros.
+
+What you see at the ports and registers is given in the interface document,
+which is the reference for verification. This document gives the structure
+behind it, the sizes and margins, the floorplan and the clocking.
+
+Targets
+-------
+
+======================================= =========================================================
+Item                                    Target
+======================================= =========================================================
+Core clock ``core_clk``                 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, aged
+Fabric clock ``fabric_clk``             2.5 ns (400 MHz), asynchronous to the core clock
+Scan shift                              10 ns (100 MHz) on both clocks
+Setup uncertainty                       35 ps core, 75 ps fabric
+Hold uncertainty                        10 ps, checked at SS and FF
+Ingress port budget                     470 ps outside the block, in and out
+Egress port budget                      530 ps for the outputs, 640 ps for ``out_ready``
+AHB-Lite port budget                    1.0 ns in, 1.1 ns out
+Maximum transition at SS                160 ps on data, 90 ps on clocks
+Throughput                              one insert and one delete-min every two cycles
+                                        (425.17 M messages per second each way)
+Arrival to eligible                     at most 12 cycles without contention
+Outline                                 3:2 core at 56% starting utilization
+Pins                                    ingress west, egress east, AHB-Lite north
+Layers                                  M1 to M7 for signals, M8 and M9 for power only
+Vt mix                                  SLVT at most 32% of cells
+Static IR drop                          2% of the supply on each rail
+Size                                    about 47,000 placed cells and 12 macros
+======================================= =========================================================
+
+Data flow
+---------
+
+::
+
+   west                                                                  east
+   in_* x8 -> skid FIFOs -> round-robin -> tag unit -> heap root .. level 9
+                                           |  ^  session         |
+                                           |  |  table (4 RAMs)  v
+                                           |  +------ V ------ egress -> out_*
+   north: AHB-Lite -> CSR (hclk) <-> handshake <-> core registers and counters
+
+========= ======================================== ========================================
+Unit      Modules                                  Storage
+========= ======================================== ========================================
+Ingress   ``wfq_ingress``, ``wfq_skid_fifo``,      8 FIFOs of ``SKID_DEPTH`` x 32 flops
+          ``wfq_rr_arbiter``
+Tag       ``wfq_tag``                              session table in 4 x fakeram_256x64
+Heap      ``wfq_heap``, ``wfq_heap_flop_level``,   levels 0 to 5 in flops, levels 6 to 9
+          ``wfq_heap_ram_level``                   in 8 macros
+Egress    ``wfq_egress``                           2-entry buffer, virtual time V
+Control   ``wfq_csr``, ``wfq_cdc``,                registers, handshake, counters
+          ``wfq_counters``
+Wrappers  ``wfq_sram_256x64``, ``wfq_sram_128x64``,
+          ``wfq_sram_32x46``, ``wfq_clock_gate``,
+          ``wfq_sync``, ``wfq_reset_sync``
+========= ======================================== ========================================
+
+Ingress
+~~~~~~~
+
+Each port has a skid FIFO of ``SKID_DEPTH`` entries with a registered
+``in_ready``. The round-robin arbiter serves the non-empty FIFOs, one grant
+every two cycles at most, in cycles in which the tag unit opens a slot. The tag
+unit keeps the slot closed while a weight access, a sweep slot of its own or a
+full heap needs it. The grant register is stage T0 of the tag pipeline.
+
+``SKID_DEPTH`` is 8, the planned value. The requirements accept 4 to 12. The
+first synthesis counts the cells, and the depth is then set to come nearest
+47,000 placed cells. The run records give the counts.
+
+Tag unit
+~~~~~~~~
+
+A session table word holds the last finish tag F in bits 55 to 0 and the
+inverse weight W in bits 63 to 56. Bits 1 to 0 of the session select one of
+the four macros and bits 9 to 2 the row.
+
+===== ================================================================
+Stage Work
+===== ================================================================
+T0    grant registered
+T1    table read issued
+T2    read data registered
+T3    increment max(L, 1) x W registered (12 by 8 bits), V sampled
+T4    start = max(F, V) with the bypass, F' = start + increment,
+      registered, tag sent to the heap
+===== ================================================================
+
+Each macro reads in one cycle of a two-cycle slot and writes in the other.
+F' is written back with its W in the next write slot of its macro, two slots
+after the read. An operation of the same session that read the table before
+that write takes the whole word from the bypass, which covers the two
+operations ahead of it. W is forwarded into T3 and F into T4, so T4 holds only
+a mux, a 56-bit compare and a 56-bit add.
+
+A weight access from the AHB-Lite side enters the lane as an operation of its
+own, ahead of waiting messages. A weight write carries its new W from T0, so
+the messages of that session after it use the new weight.
+
+The sweep lane rewrites one idle entry with max(F, V) in each slot, on a macro
+that the message lane leaves free. It drops its write if an operation of the
+same session entered T1 meanwhile. It keeps a pointer for each macro. If
+traffic keeps a macro busy for 65,536 slots, the sweep takes one slot of its
+own, which costs one slot in 65,536 and only under a flood on one macro.
+
+After each core reset the unit writes F = 0 and W = 1 to all 1,024 entries,
+256 cycles with the four macros in parallel, and V starts at 0.
+
+Heap
+~~~~
+
+The heap is a pipelined binary min-heap of 1,023 entries. An entry is a 32-bit
+tag and a 10-bit handle. Each node also stores the number of free places in
+its own subtree, so that an insert can find room. An empty node has an empty
+subtree.
+
+======= =========================== ========== ===========
+Levels  Storage                     Rows used  Count bits
+======= =========================== ========== ===========
+0 to 5  flops, 63 nodes                        10 to 5
+6       2 x fakeram_32x46           32 of 32   4
+7       2 x fakeram7_128x64         64 of 128  3
+8       2 x fakeram7_128x64         128 of 128 2
+9       2 x fakeram_256x64          256 of 256 1
+======= =========================== ========== ===========
+
+The left macro of a level holds left children and the right macro right
+children, at the row of their parent, so one read gives both children of a
+node. The root accepts one operation every two cycles: INSERT, DELETE, or
+REPLACE, which removes the minimum and inserts in the same slot. A REPLACE
+whose entry is earlier than the root sends the entry straight to the egress
+and leaves the heap as it is.
+
+The pipeline, its port schedule and the forwarding between levels are given
+in `Heap pipeline`_.
+
+Egress
+~~~~~~
+
+The egress pops the root into a two-entry buffer whenever the buffer has room
+at a root slot, so ``out_ready``, which arrives late, drives only the buffer.
+The egress registers the popped entry, and at the next edge moves V to its tag
+if the tag is later than V. V never moves backwards: a message that was tagged
+from an older V and pops after a later tag leaves V where it is. V reaches the
+tag unit through two register stages, because the egress sits on the east edge
+and the tag unit near the west.
+
+Control
+~~~~~~~
+
+The AHB-Lite slave runs on ``hclk`` and decodes the registers of the interface
+document. ``ID``, ``STATUS`` and ``SESSION`` live in the fabric domain. Every
+other register is in the core. A request crosses to the core with a
+four-phase request and acknowledge through two-flop synchronizers.
+
+* The request payload is held in fabric flops without reset, loaded only when
+  a request starts. A fabric reset clears the request flop but never the
+  payload, so the core never samples a payload that changes under it.
+* The fabric's synchronizer of the acknowledge resets to 1. After a fabric
+  reset the slave starts no request until it has seen the acknowledge low,
+  that is, until the core has finished the request it had.
+* The core acts on a rising edge of the synchronized request. Its
+  previous-value flop resets to 1, so a request that is already high when the
+  core leaves reset is ignored.
+* The core answers within 16 core cycles, holds the response while the
+  acknowledge is high, and drops the acknowledge when the request falls.
+* If CORE_READY falls while a request waits, the slave ends the access with
+  ERROR, drops the request and waits for the acknowledge to fall.
+
+The minimum fabric reset of 16 ``hclk`` cycles (40 ns) covers the longest
+core answer (16 core cycles) and the acknowledge's return (three core cycles
+and two ``hclk`` cycles), 28 ns in all.
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+Each domain has its own reset synchronizer, two flops that both assert and
+release in step with the domain's clock, so the reset is a timed path into
+synchronous-reset flops. No ASAP7 scan flop has an asynchronous reset. The
+synchronizer's output closes the domain's ports in the same cycle, one edge
+before the flops act, so that no port accepts a transfer while the logic
+behind it is in reset.
+
+============= ================== ==========================================================
+Reset         Minimum length     What it must clear
+============= ================== ==========================================================
+``rst_n``     4 ``hclk`` cycles  its own synchronizer (2 core edges) and CORE_READY seen
+              (10 ns)            low by the fabric; the 256-cycle initialization follows
+``hresetn``   16 ``hclk`` cycles its own synchronizer and the core's answer to a request
+              (40 ns)            in flight
+============= ================== ==========================================================
+
+The design has full scan. Each clock domain has its own chains, at most 16
+chains of at most 600 flops. Clock gates are the kit's ICG with its test
+enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers and
+holds the macros' chip enable low.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+The root takes one operation every two cycles, so the heap takes one insert and
+one delete-min every 2 x 1.176 ns, which is 425.17 M messages per second each
+way.
+
+==================================== ============== ===========
+Stream                               Rate (M/s)     Margin
+==================================== ============== ===========
+8 x 25 GbE, minimum-size messages    297.6          1.43
+100 GbE egress link                  148.8          2.86
+Heap                                 425.17
+==================================== ============== ===========
+
+A minimum-size message occupies 84 bytes on the line (64 bytes and 20 of
+preamble and gap), so one 25 GbE port carries 25e9 / 672 = 37.2 M messages
+per second.
+
+The locked goal is 425.0, which leaves 0.04%. The sustained workload therefore
+measures from the first to the last pop of a steady window of at least 10,000
+cycles, as (pops - 1) over the time between them.
+
+Latency
+~~~~~~~
+
+======= =====================================================
+Edge    Event
+======= =====================================================
+0       ingress transfer, FIFO written
+1       grant registered (T0)
+2 to 5  T1 to T4
+5 to 7  root slot, at most one cycle of wait, then the root
+        step: the message is eligible
+======= =====================================================
+
+Arrival to eligible is 8 or 9 edges at most without contention, within the
+limit of 12. The bench measures it at the egress port.
+
+Tag window and sweep deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest increment is 4,095 x 255 = 1,044,225, below 2^20. The heap holds
+at most 1,023 messages, so a session's F runs at most 1,023 x 2^20, below
+2^30, ahead of V, and V never passes a live tag by more than that. Every live
+tag therefore lies within 2^30 of V, and the 32-bit comparison by the sign of
+the difference is exact.
+
+F and V are compared on 56 bits. That comparison stays exact while an idle
+entry's F is within 2^55 of V. V moves by less than 2^20 a pop, so an entry
+must be rewritten at least once in every 2^35 pops, which is 2^36 cycles or
+80.8 s at the highest pop rate. The sweep rewrites each entry at least once in
+1,024 entries x 65,536 slots x 2 cycles = 2^27 cycles (0.16 s), even with one
+macro flooded.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS with the aged derate, a cycle of 1,176 ps less 35 ps of uncertainty
+leaves 1,141 ps. The late cell derate of 1.10 leaves 1,037 ps of nominal SS
+delay for clock-to-output, logic and setup, about 16 gate levels of LVT.
+
+================================== ==================================================
+Path                               Budget
+================================== ==================================================
+Macro read to register             218 ps clock-to-output (230 to 250 ps with the
+                                   macro derate) and routing; no logic
+Register to macro pins             routing and buffers only; 50 ps setup
+Heap level step                    parallel compare of at most 11 registered
+                                   candidates, then a one-hot select of 42 bits
+Tag T4                             56-bit compare and 56-bit add behind a mux
+Ingress ports                      470 ps outside, so 660 ps inside the block
+Egress ``out_ready``               640 ps outside; it drives only the buffer
+================================== ==================================================
+
+Clocks and constraints
+----------------------
+
+================ ================ =============== ============ =============
+Mode             ``core_clk``     ``fabric_clk``  ``scan_en``  ``test_mode``
+================ ================ =============== ============ =============
+``func``         1.176 ns         2.5 ns          0            0
+``shift``        10 ns            10 ns           1            1
+================ ================ =============== ============ =============
+
+The long-life grade adds to the 5% sign-off derates, in every mode:
+
+====== ========== =================== ======== =======
+Corner Cell late  Clock-path cell late Net late Early
+====== ========== =================== ======== =======
+SS     1.10       1.10                1.05     0.95
+TT     1.05       1.05                1.05     0.95
+FF     1.05       1.08                1.05     0.95
+====== ========== =================== ======== =======
+
+The macros have only a typical view, so they carry 10% each way, and 15% late
+at SS. Port budgets count from the mean clock arrival at the registers, with a
+BUFx2 driver and 10 fF on every port. The crossing between the two clocks has
+``set_max_delay -ignore_clock_latency`` of one core period and
+``set_false_path -hold``, and no clock groups. The asynchronous resets are
+bounded the same way into their synchronizers.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 56% starting utilization, measured as cells
+and macros over the core area. Data flows west to east.
+
+::
+
+   +----------------------------------------------------------------------+
+   |           ST0  ST1   ST2  ST3          AHB pins, CSR, handshake        |
+   W ingress                                                              |
+   W FIFOs,      tag unit           heap levels 0-5, root, egress buffer   E
+   W arbiter                                                              |
+   |           L9L  L9R   L8L  L8R   L7L  L7R   L6L L6R                    |
+   +----------------------------------------------------------------------+
+
+The west edge stays free of macros for the 272 ingress pins and the FIFOs
+behind them. Every macro stays at R0 or MY, because its M4 pins can't be
+reached from above or below. The two macros of a level face each other across
+a channel that holds that level's step logic, and the levels run in order, so
+each level sits beside the one it writes. The session table sits along the
+north edge beside the tag unit, and the heap's macro levels along the south
+edge, level 6 nearest the root. Macros are flush with the core edge, rows
+under 14 um next to a macro are blocked, and each pin edge keeps room for
+about five hold buffers an input.
+
+The macro area is 5,794 um2: 6 x 702.2 (256x64), 4 x 361.2 (128x64) and
+2 x 68.1 (32x46).
+
+Power and routing
+-----------------
+
+Signals and clocks route on M1 to M7. Clock nets above the leaf buffers route
+on M5 to M7 only. Every ASAP7 cell pin is on M1, so the via stack and landing
+pads at each pin of such a net are allowed, and the clock-layer check counts
+any other wire on M1 to M4 or above M7. M8 and M9 carry only power. The grid
+has M1 and M2 rails, M5 and M6 straps that also cross the macros' M4 pins, and
+an M8 and M9 mesh whose M9 straps are the block's power pins. Static IR drop is
+at most 2% on each rail at the workload's power, with 4, 2 and 1 mW for each
+256x64, 128x64 and 32x46 macro.
