@@ -256,9 +256,12 @@ Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` must stay low for at least 16 ``hclk`` cycles (40 ns). The slave
-takes it through a two-stage synchronizer. From the first ``hclk`` edge at
+takes it through a two-stage synchronizer. From the second ``hclk`` edge at
 which ``hresetn`` is low until the synchronizer releases, two edges after
 ``hresetn`` rises, ``hreadyout`` is low and ``hresp`` and ``hrdata`` are 0.
+Note that this differs from the usual AHB-Lite practice of a high
+``hreadyout`` in reset: the slave holds the bus so that no transfer completes
+before it can act on it.
 No transfer completes in that time. A transfer whose address phase is
 presented in the first cycle after ``hresetn`` rises is held with
 ``hreadyout`` low and then completes normally.
