@@ -86,33 +86,44 @@ A session table word holds the last finish tag F in bits 55 to 0 and the
 inverse weight W in bits 63 to 56. Bits 1 to 0 of the session select one of
 the four macros and bits 9 to 2 the row.
 
-===== ================================================================
-Stage Work
-===== ================================================================
-T0    grant registered
-T1    table read issued
-T2    read data registered
-T3    increment max(L, 1) x W registered (12 by 8 bits), V sampled
-T4    start = max(F, V) with the bypass, F' = start + increment,
-      registered, tag sent to the heap
-===== ================================================================
+===== ===== ===========================================================
+Stage Edge  Work
+===== ===== ===========================================================
+T0    1     grant registered
+T1    2     table address registered; the macro reads at edge 3
+T2    4     read data registered, V sampled
+T3    5     increment max(L, 1) x W in carry-save form, compare of F
+            with V, low 20 bits of the start and the upper 36 bits of F
+            and V with their increments, registered
+T4    6     F' = start + increment, a 20-bit three-operand add and a
+            select of the upper bits, registered, tag sent to the heap
+===== ===== ===========================================================
+
+The address goes to the macro straight from a register, because the macro's
+pins are on one far edge, so the read takes two edges from T1 to T2. Edges
+count from the ingress transfer at edge 0.
 
 Each macro reads in one cycle of a two-cycle slot and writes in the other.
 F' is written back with its W in the next write slot of its macro, two slots
 after the read. An operation of the same session that read the table before
 that write takes the whole word from the bypass, which covers the two
-operations ahead of it. W is forwarded into T3 and F into T4, so T4 holds only
-a mux, a 56-bit compare and a 56-bit add.
+operations ahead of it. Operations are two cycles apart, so W and F are both
+forwarded into T3. T3 precomputes the compare of F with V and the carries of
+the upper bits, so T4 holds only a 20-bit add and a select.
 
 A weight access from the AHB-Lite side enters the lane as an operation of its
 own, ahead of waiting messages. A weight write carries its new W from T0, so
 the messages of that session after it use the new weight.
 
-The sweep lane rewrites one idle entry with max(F, V) in each slot, on a macro
-that the message lane leaves free. It drops its write if an operation of the
-same session entered T1 meanwhile. It keeps a pointer for each macro. If
-traffic keeps a macro busy for 65,536 slots, the sweep takes one slot of its
-own, which costs one slot in 65,536 and only under a flood on one macro.
+The sweep lane rewrites one entry with max(F, V) in each slot, on a macro that
+the message lane leaves free. It drops its write if an operation of the same
+session entered T1 in the two slots before the sweep's read, because that
+operation writes back after the sweep has read the old word. An operation that
+enters later writes after the sweep and needs no check. One pointer walks the
+1,024 entries. If traffic keeps the pointer's macro busy for 65,535 slots, the
+sweep takes one slot of its own, which costs one slot in 65,535 and only under
+a flood on one macro. A weight write stores the new W with max(F, V), so it
+also refreshes F.
 
 After each core reset the unit writes F = 0 and W = 1 to all 1,024 entries,
 256 cycles with the four macros in parallel, and V starts at 0.
@@ -240,9 +251,10 @@ Edge    Event
 ======= =====================================================
 0       ingress transfer, FIFO written
 1       grant registered (T0)
-2 to 5  T1 to T4
-5 to 7  root slot, at most one cycle of wait, then the root
-        step: the message is eligible
+2 to 6  T1 to T4
+7 or 8  root slot, at most one cycle of wait: the message is
+        eligible, and popped into the egress if it is the
+        earliest
 ======= =====================================================
 
 Arrival to eligible is 8 or 9 edges at most without contention, within the
