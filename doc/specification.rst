@@ -217,6 +217,186 @@ chains of at most 600 flops. Clock gates are the kit's ICG with its test
 enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers and
 holds the macros' chip enable low.
 
+Heap pipeline
+-------------
+
+The heap is a binary tree of 1,023 nodes in ten levels. Level L holds nodes 0
+to 2^L - 1, and node n has the children 2n and 2n + 1. Each node holds an entry
+(a 32-bit tag and a 10-bit handle) and the number of free places in its own
+subtree. A node whose count equals the size of its subtree is empty, and so is
+every node below it. Levels 0 to 5 are flops. Levels 6 to 9 are macro pairs,
+the left macro holding left children and the right macro right children, both
+at the row of the parent.
+
+An operation enters at the root and walks down one level a step. At each step
+it writes the node that it stands on and picks one child to move to.
+
+========= ============================================= ===================== ==============
+Operation Value written into the node                   Next node             Count change
+========= ============================================= ===================== ==============
+INSERT    the earlier of its entry and the node's       left child while the  -1
+          entry, the later one moves on                 left child has room,
+                                                        else the right child
+DELETE    the earlier child, or empty if both are empty that child            +1
+REPLACE   the earliest of its entry and both children   that child            0
+========= ============================================= ===================== ==============
+
+An INSERT stops at the node that was empty. A DELETE stops where both children
+are empty, and a REPLACE where its entry is not later than either child. A
+DELETE is a REPLACE whose entry is an empty place, which sorts after every
+entry.
+
+Tags compare by the sign of their 32-bit difference. Where two candidates have
+equal tags, the step keeps the one that comes first in this order: the entry,
+the left child, the right child, then the candidates of the chain below, level
+by level. Every step and the model use the same order, so an operation that
+reads a value forwarded from the level below sees exactly the entry that the
+level below writes.
+
+Root slot
+~~~~~~~~~
+
+The root takes one operation every two cycles, in the slot cycles. An insert
+that arrives in a slot cycle is taken in that cycle. One that arrives between
+slots waits in the input register and is taken at the next slot, one cycle
+later.
+
+================================ ===================== ==================================
+At a slot                        Operation             Pop
+================================ ===================== ==================================
+insert waiting, ``pop_room``     REPLACE               the root, or the insert itself if
+                                                       the heap is empty or the insert is
+                                                       earlier than the root
+insert waiting, no ``pop_room``  INSERT                none
+``pop_room``, heap not empty     DELETE                the root
+otherwise                        none                  none
+================================ ===================== ==================================
+
+A REPLACE that pops its own entry leaves the heap unchanged. On equal tags the
+root pops. ``pop_valid``, ``pop_tag`` and ``pop_handle`` come from the input
+register or port, the root and one compare, in the slot cycle. ``occupancy``
+counts the entries held, the waiting insert included, and is updated at the
+edge that ends the cycle of the insert or pop.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+Levels 0 to 4 step one cycle apart. Below level 4 a level takes two cycles,
+because the children of the chosen node are read from the macros and the read
+data is registered before the step. The step of level L issues the read of
+level L + 2 for the child that it picks, so that the children of that child
+are registered when the operation steps there two cycles later. For an
+operation whose root slot is cycle s:
+
+===== ================================================================================
+Cycle Work
+===== ================================================================================
+s     step of level 0, the pop
+s+1   step of level 1
+s+2   step of level 2
+s+3   step of level 3, the level-5 children of both candidate level-4 nodes are
+      fetched and the chosen pair is registered
+s+4   step of level 4, read of level 6 issued
+s+5   level-6 read data registered, an INSERT orders its entry and node
+s+6   step of level 5, read of level 7 issued
+s+7   level-7 read data registered
+s+8   step of level 6 into its write register, read of level 8 issued
+s+9   level-6 macro written, level-8 read data registered
+s+10  step of level 7, read of level 9 issued
+s+11  level-7 macro written, level-9 read data registered
+s+12  step of level 8
+s+13  level-8 macro written
+s+14  step of level 9
+s+15  level-9 macro written
+===== ================================================================================
+
+Operations in the flop levels are therefore two levels apart, and those at
+levels 4 to 9 are one level apart and step in the same cycle.
+
+Macro ports
+~~~~~~~~~~~
+
+Each macro pair has one port, used in three ways:
+
+======================== ============ ===========================================
+Use                      Cycle        Address and data
+======================== ============ ===========================================
+read                     slot         both macros, row of the node picked by the
+                                      step two levels up
+write                    between      the macro of the node's side, from the
+                                      write register loaded by the step
+clearing after reset     every cycle  both macros, the row counter, empty words
+======================== ============ ===========================================
+
+A read in cycle c returns its data in cycle c + 1, when the write register holds
+the write of the operation two ahead, which the macro takes only at the end of
+that cycle. The read data register takes the write register's word instead of
+the macro's for the same row and side.
+
+Same-cycle chain
+~~~~~~~~~~~~~~~~
+
+Because the steps of levels 4 to 9 run in the same cycle, an operation at
+level L can compare a child that the operation at level L + 1 rewrites in that
+cycle. The operation is then linked to the one below. The link and the side of
+the linked child are found in the cycle before the step, from the node
+registers of both operations, and the count of the linked child is corrected
+then by the count change of the operation below.
+
+=================================== ========================================================
+Operation at level L + 1            Value that the linked child takes
+=================================== ========================================================
+INSERT                              the earlier of its entry and its node, both registered
+                                    a cycle earlier, so the chain ends
+DELETE or REPLACE, not linked       the earliest of its entry and its two children
+DELETE or REPLACE, linked           the earliest of its entry, its unlinked child and the
+                                    value that its own linked child takes
+leaf (level 9)                      its entry, or empty for a DELETE
+=================================== ========================================================
+
+A chain holds at most five operations, at levels 4 to 8, and its values are
+all in registers at the start of the cycle: the entry and the first child of
+each level, the second child of the level where the chain ends, and the leaf
+entry. The step compares every pair of them that can meet in one chain (85
+compares) and selects, for each level, the least of its own chain. An INSERT
+that moves into a linked child takes the value that the step below writes
+there as its node.
+
+Reset and clearing
+~~~~~~~~~~~~~~~~~~
+
+``rst`` empties every flop node, clears the operation valid bits, the input
+register and ``occupancy``, and starts the row counter. For the next 256 cycles
+every row of all eight macros is written with the empty word: the free count at
+the size of the subtree and zero elsewhere. ``init_done`` rises at the end of
+the 256th cycle and stays high until the next reset. No slot is open during
+reset or clearing, so nothing pops.
+
+Checks
+~~~~~~
+
+The cycle-accurate reference model of this pipeline is ``model/heap_model.py``
+and its checks are run with ``python3 model/heap_check.py``. They compare every
+pop with a plain priority queue in random traffic, at full rate, with the heap
+full and empty, with equal tags and across the 32-bit wrap, and in these
+directed cases:
+
+* five operations on one path through levels 4 to 8, for all 243 mixes of
+  INSERT, DELETE and REPLACE
+* INSERT-INSERT, INSERT-DELETE, DELETE-INSERT and two REPLACE pairs through a
+  level-6 node of 10 with children 20 and 30
+* a REPLACE earlier than the root, equal to it, and into an empty heap
+* an insert popped in the cycle it arrives and in the next one
+* a reset with a full heap, then 64 or more inserts
+
+``--fault`` runs the same checks on a model with one rule broken (the INSERT
+chain rule, the chain, the forwarding of the pending write, the count link, or
+the tie at the root), and each must fail. The unit testbench of the RTL runs
+with ``tests/heap/run.sh``. It runs the same cases against a plain priority
+queue, replays its trace through the model and requires every pop, tag, handle
+and ``occupancy`` to match in every cycle, and checks that five mutants of the
+RTL fail.
+
 Sizes and margins
 -----------------
 

@@ -345,7 +345,7 @@ def case_reset(bench):
         expect(bench.held >= 64, "fewer than 64 inserts after reset")
         bench.traffic(3_000, 0.5, 0.6)
         bench.drain()
-    return "three resets with a full heap, 100 inserts after each, no old entry"
+    return "three resets with a full heap, at least 64 inserts after each, no old entry"
 
 
 CASES = [

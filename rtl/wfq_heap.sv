@@ -125,7 +125,7 @@ module wfq_heap (
   assign pending_item = {1'b1, held_valid ? held_entry : {ins_tag, ins_handle}};
   assign open = slot & init_done & ~rst;
 
-  // Choose the root operation; a replace earlier than the root pops its own entry
+  // Choose the root operation. A replace earlier than the root pops its own entry.
   assign root_item = level_items[0][0];
   assign root_count = level_counts[0][0];
   assign op_insert[0] = pending & ~pop_room;
@@ -405,8 +405,8 @@ module wfq_heap (
     .next_value  (chain_next_value)
   );
 
-  // Store levels 6 to 9 in macro pairs; the step two levels up reads a node's
-  // children in the cycle that it picks the node
+  // Store levels 6 to 9 in macro pairs. The step two levels up reads the
+  // children of a node in the cycle that it picks the node.
   for (genvar level = 6; level <= 9; level++) begin : g_ram_level
     localparam int COUNT_BITS = 10 - level;
     logic [1:0][42:0]           items;

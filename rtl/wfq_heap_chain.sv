@@ -48,14 +48,14 @@ module wfq_heap_chain (
   end
   assign candidate[CANDIDATES - 1] = entry[9];
 
-  // Compare every pair that can meet in one chain; a second child meets only
-  // the candidates of its own level and those above it
+  // Compare every pair that can meet in one chain. A second child meets only
+  // the candidates of its own level and of the levels above.
   for (genvar low = 0; low < CANDIDATES; low++) begin : g_low
     for (genvar high = 0; high < CANDIDATES; high++) begin : g_high
       if (high > low && (level_of(low) == level_of(high) || kind_of(low) != 2)) begin : g_compare
         wfq_heap_earlier u_order (
-          .first  (candidate[high]),
-          .second (candidate[low]),
+          .first   (candidate[high]),
+          .second  (candidate[low]),
           .earlier (later_first[low][high])
         );
       end else begin : g_none
@@ -110,8 +110,8 @@ module wfq_heap_chain (
 
   // Order entry and node of an insert at level 4 in its own step
   wfq_heap_earlier u_top_order (
-    .first  (entry[4]),
-    .second (top_value),
+    .first   (entry[4]),
+    .second  (top_value),
     .earlier (top_entry_first)
   );
   assign top_write = top_entry_first ? entry[4] : top_value;

@@ -41,7 +41,7 @@ module wfq_heap_flop_level #(
     logic [COUNT_BITS-1:0] count;
     logic [41:0]           entry;
 
-    // Empty every subtree on reset; the entries need no reset
+    // Reset only the counts, which empties every subtree
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         count <= '1;
@@ -55,7 +55,7 @@ module wfq_heap_flop_level #(
     assign entries[node] = entry;
   end
 
-  // Read a group of neighbouring nodes; a count of all ones is an empty subtree
+  // Read a group of neighbouring nodes, a count of all ones marking an empty subtree
   for (genvar member = 0; member < GROUP; member++) begin : g_read
     logic [COUNT_BITS-1:0] count;
     logic [41:0]           entry;

@@ -44,20 +44,18 @@ module wfq_heap_stage #(
 
   localparam int CANDIDATES = CHILDREN / 2;
 
-  logic                  waiting_delete_bit;
   logic [42:0]           waiting_entry;
   logic [42:0]           waiting_value;
   logic [COUNT_BITS-1:0] waiting_count;
   logic [CHILD_BITS-1:0] delta;
   logic                  pick;
-  logic                  entry_first;
 
   // Register the operation for a cycle while its children are read, except at
   // level 4, whose children come from flops in the cycle that it arrives
   if (LEVEL == 4) begin : g_direct
     assign waiting_valid = arrive_valid;
     assign waiting_insert = arrive_insert;
-    assign waiting_delete_bit = arrive_delete;
+    assign waiting_delete = arrive_delete;
     assign waiting_node = arrive_node;
     assign waiting_entry = arrive_entry;
     assign waiting_value = arrive_value;
@@ -70,29 +68,16 @@ module wfq_heap_stage #(
         waiting_valid <= arrive_valid;
       end
       waiting_insert <= arrive_insert;
-      waiting_delete_bit <= arrive_delete;
+      waiting_delete <= arrive_delete;
       waiting_node <= arrive_node;
       waiting_entry <= arrive_entry;
       waiting_value <= arrive_value;
       waiting_count <= arrive_count;
     end
   end
-  assign waiting_delete = waiting_delete_bit;
 
   // Count change that the operation ahead makes at its own step
   assign delta = ahead_insert ? '1 : {{(CHILD_BITS - 1){1'b0}}, ahead_delete};
-
-  // Order entry and node of an insert a cycle early, so that the step only
-  // selects; level 4 orders them in its step and a leaf is always empty
-  if (LEVEL > 4 && LEVEL < 9) begin : g_order
-    wfq_heap_earlier u_entry_value (
-      .first  (waiting_entry),
-      .second (waiting_value),
-      .earlier (entry_first)
-    );
-  end else begin : g_unordered
-    assign entry_first = 1'b1;
-  end
 
   if (LEVEL == 9) begin : g_leaf
     assign pick = 1'b0;
@@ -148,20 +133,40 @@ module wfq_heap_stage #(
       ready_valid <= waiting_valid;
     end
     ready_insert <= waiting_insert;
-    ready_delete <= waiting_delete_bit;
+    ready_delete <= waiting_delete;
     ready_node <= waiting_node;
     if (waiting_insert) begin
       ready_write_count <= waiting_count - 1'b1;
     end else begin
-      ready_write_count <= waiting_count + {{(COUNT_BITS - 1){1'b0}}, waiting_delete_bit};
+      ready_write_count <= waiting_count + {{(COUNT_BITS - 1){1'b0}}, waiting_delete};
     end
-    if (waiting_insert) begin
-      ready_entry <= entry_first ? waiting_entry : waiting_value;
-      ready_carry <= entry_first ? waiting_value : waiting_entry;
-    end else begin
+  end
+
+  // Order entry and node of an insert a cycle early, so that the step only
+  // selects. Level 4 orders them in its own step, and a leaf is always empty.
+  if (LEVEL > 4 && LEVEL < 9) begin : g_ordered
+    logic entry_first;
+
+    wfq_heap_earlier u_entry_value (
+      .first   (waiting_entry),
+      .second  (waiting_value),
+      .earlier (entry_first)
+    );
+
+    always_ff @(posedge clk) begin
+      if (waiting_insert) begin
+        ready_entry <= entry_first ? waiting_entry : waiting_value;
+        ready_carry <= entry_first ? waiting_value : waiting_entry;
+      end else begin
+        ready_entry <= waiting_entry;
+        ready_carry <= waiting_entry;
+      end
+    end
+  end else begin : g_unordered_entry
+    always_ff @(posedge clk) begin
       ready_entry <= waiting_entry;
-      ready_carry <= waiting_entry;
     end
+    assign ready_carry = '0;
   end
 
   // Keep the node of an insert at level 4 for the order in its step

@@ -32,26 +32,26 @@ module wfq_heap_step #(
 
   // Compare all pairs in parallel
   wfq_heap_earlier u_entry_value (
-    .first  (entry),
-    .second (value),
+    .first   (entry),
+    .second  (value),
     .earlier (entry_first)
   );
 
   wfq_heap_earlier u_left_entry (
-    .first  (left),
-    .second (entry),
+    .first   (left),
+    .second  (entry),
     .earlier (left_first)
   );
 
   wfq_heap_earlier u_right_entry (
-    .first  (right),
-    .second (entry),
+    .first   (right),
+    .second  (entry),
     .earlier (right_first)
   );
 
   wfq_heap_earlier u_right_left (
-    .first  (right),
-    .second (left),
+    .first   (right),
+    .second  (left),
     .earlier (right_before_left)
   );
 
