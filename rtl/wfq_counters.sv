@@ -37,6 +37,8 @@ module wfq_counters (
   logic        accepted_read;
   logic [2:0]  accepted_port;
   logic [31:0] counter_value;
+  logic [7:0]  accepted_seen;
+  logic        delivered_seen;
 
   // Open the core once both tables are initialized
   always_ff @(posedge clk) begin
@@ -47,12 +49,23 @@ module wfq_counters (
     end
   end
 
+  // Register the transfer strobes, since the port inputs arrive late in the cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_seen <= 8'd0;
+      delivered_seen <= 1'b0;
+    end else begin
+      accepted_seen <= accepted;
+      delivered_seen <= delivered;
+    end
+  end
+
   // Count ingress transfers
   for (genvar port = 0; port < 8; port++) begin : g_accepted
     always_ff @(posedge clk) begin
       if (rst) begin
         accepted_count[port] <= 32'd0;
-      end else if (accepted[port]) begin
+      end else if (accepted_seen[port]) begin
         accepted_count[port] <= accepted_count[port] + 32'd1;
       end
     end
@@ -62,7 +75,7 @@ module wfq_counters (
   always_ff @(posedge clk) begin
     if (rst) begin
       popped_count <= 32'd0;
-    end else if (delivered) begin
+    end else if (delivered_seen) begin
       popped_count <= popped_count + 32'd1;
     end
   end
