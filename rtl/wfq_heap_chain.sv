@@ -1,10 +1,24 @@
 // Heap steps of levels 4 to 9
 
 module wfq_heap_chain (
-  input  logic [8:4]       valid,
+  input  logic             clk,
+  input  logic [42:0]      early_top_entry,
+  input  logic [1:0][42:0] early_top_first,
+  input  logic [1:0][42:0] early_top_second,
+  input  logic [8:5][42:0] early_entry,
+  input  logic [8:5][42:0] early_value,
+  input  logic [8:5]       early_value_first,
+  input  logic [8:5][42:0] early_first,
+  input  logic [8:5][42:0] early_second,
+  input  logic [42:0]      early_leaf_entry,
+  input  logic [8:4]       early_remove,
+  input  logic [1:0]       early_top_linked,
+  input  logic [8:5]       early_linked,
+  input  logic             top_pick,
   input  logic [8:4]       insert,
   input  logic [9:4][42:0] entry,
   input  logic [42:0]      top_value,
+  input  logic             top_entry_first,
   input  logic [8:5][42:0] carry,
   input  logic [8:4][42:0] first,
   input  logic [8:4][42:0] second,
@@ -21,15 +35,13 @@ module wfq_heap_chain (
   // Candidates: entry, first and second child for levels 4 to 8, then the leaf entry
   localparam int CANDIDATES = 16;
 
-  logic [CANDIDATES-1:0][42:0] candidate;
-  logic [8:4]                  remove;
-  logic [8:4]                  continues;
+  logic [CANDIDATES-1:0][42:0]           candidate;
+  logic [CANDIDATES-1:0][1:0][42:0]      early;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] later_first;
-  logic [8:4][CANDIDATES-1:0]  member;
-  logic [8:4][CANDIDATES-1:0]  wins;
-  logic [42:0]                 top_write;
-  logic [42:0]                 top_carry;
-  logic                        top_entry_first;
+  logic [8:4][CANDIDATES-1:0]            member;
+  logic [8:4][CANDIDATES-1:0]            wins;
+  logic [42:0]                           top_write;
+  logic [42:0]                           top_carry;
 
   function automatic int level_of(input int index);
     return index == CANDIDATES - 1 ? 9 : 4 + index / 3;
@@ -39,58 +51,148 @@ module wfq_heap_chain (
     return index == CANDIDATES - 1 ? 0 : index % 3;
   endfunction
 
+  // The level-4 children depend on the node that the level-3 step picks
+  function automatic bit picked(input int index);
+    return index == 1 || index == 2;
+  endfunction
+
+  // An insert at levels 5 to 8 writes the lesser of its entry and node
+  function automatic bit ordered(input int index);
+    return index > 2 && index < CANDIDATES - 1 && index % 3 == 0;
+  endfunction
+
   for (genvar level = 4; level <= 8; level++) begin : g_candidates
     assign candidate[3 * (level - 4)] = entry[level];
     assign candidate[3 * (level - 4) + 1] = first[level];
     assign candidate[3 * (level - 4) + 2] = second[level];
-    assign remove[level] = valid[level] & ~insert[level];
-    assign continues[level] = remove[level] & linked[level];
   end
   assign candidate[CANDIDATES - 1] = entry[9];
 
-  // Compare every pair that can meet in one chain. A second child meets only
-  // the candidates of its own level and of the levels above.
+  // Gather the candidates a cycle before the step, in two versions where the
+  // step is still open: the children of either level-4 node, and the entry
+  // or the node of an insert
+  assign early[0] = {2{early_top_entry}};
+  assign early[1] = {early_top_first[1], early_top_first[0]};
+  assign early[2] = {early_top_second[1], early_top_second[0]};
+  for (genvar level = 5; level <= 8; level++) begin : g_early
+    assign early[3 * (level - 4)] = {early_value[level], early_entry[level]};
+    assign early[3 * (level - 4) + 1] = {2{early_first[level]}};
+    assign early[3 * (level - 4) + 2] = {2{early_second[level]}};
+  end
+  assign early[CANDIDATES - 1] = {2{early_leaf_entry}};
+
+  // Compare every pair that can meet in one chain a cycle early, and register
+  // the result. A second child meets only the candidates of its own level and
+  // of the levels above. The insert's version is chosen before the register,
+  // the level-4 node's after it.
   for (genvar low = 0; low < CANDIDATES; low++) begin : g_low
     for (genvar high = 0; high < CANDIDATES; high++) begin : g_high
       if (high > low && (level_of(low) == level_of(high) || kind_of(low) != 2)) begin : g_compare
-        wfq_heap_earlier u_order (
-          .first   (candidate[high]),
-          .second  (candidate[low]),
-          .earlier (later_first[low][high])
-        );
+        localparam int PICKS = (picked(low) || picked(high)) ? 2 : 1;
+        logic [PICKS-1:0] kept;
+
+        for (genvar pick = 0; pick < PICKS; pick++) begin : g_pick
+          localparam int LOW_VERSION = picked(low) ? pick : 0;
+
+          if (ordered(high)) begin : g_insert
+            logic entry_earlier;
+            logic value_earlier;
+
+            wfq_heap_earlier u_entry (
+              .first   (early[high][0]),
+              .second  (early[low][LOW_VERSION]),
+              .earlier (entry_earlier)
+            );
+
+            wfq_heap_earlier u_value (
+              .first   (early[high][1]),
+              .second  (early[low][LOW_VERSION]),
+              .earlier (value_earlier)
+            );
+
+            always_ff @(posedge clk) begin
+              kept[pick] <= early_value_first[level_of(high)] ? value_earlier : entry_earlier;
+            end
+          end else begin : g_single
+            logic earlier;
+
+            wfq_heap_earlier u_order (
+              .first   (early[high][picked(high) ? pick : 0]),
+              .second  (early[low][LOW_VERSION]),
+              .earlier (earlier)
+            );
+
+            always_ff @(posedge clk) begin
+              kept[pick] <= earlier;
+            end
+          end
+        end
+
+        if (PICKS == 2) begin : g_picked
+          assign later_first[low][high] = top_pick ? kept[1] : kept[0];
+        end else begin : g_fixed
+          assign later_first[low][high] = kept[0];
+        end
       end else begin : g_none
         assign later_first[low][high] = 1'b0;
       end
     end
   end
 
-  // Select the least candidate of each removal's chain, the lower index on a tie
-  for (genvar level = 4; level <= 8; level++) begin : g_level
-    for (genvar index = 0; index < CANDIDATES; index++) begin : g_member
-      localparam int OWNER = level_of(index);
-      localparam int KIND = kind_of(index);
-      logic reach;
-      logic present;
+  // Find the members of each removal's chain a cycle early, for level 4 in
+  // both versions of its node. An invalid operation below is never linked,
+  // so only the type of each operation counts here.
+  for (genvar level = 4; level <= 8; level++) begin : g_member
+    localparam int PICKS = level == 4 ? 2 : 1;
+    logic [PICKS-1:0][CANDIDATES-1:0] found;
+    logic [PICKS-1:0][CANDIDATES-1:0] kept;
 
-      if (OWNER < level) begin : g_above
-        assign reach = 1'b0;
-      end else if (OWNER == level) begin : g_own
-        assign reach = 1'b1;
-      end else begin : g_below
-        assign reach = &continues[OWNER - 1:level];
+    for (genvar pick = 0; pick < PICKS; pick++) begin : g_pick
+      logic [8:4] version_linked;
+      logic [8:4] continues;
+
+      assign version_linked = {early_linked, early_top_linked[pick]};
+      assign continues = early_remove & version_linked;
+
+      for (genvar index = 0; index < CANDIDATES; index++) begin : g_index
+        localparam int OWNER = level_of(index);
+        localparam int KIND = kind_of(index);
+        logic reach;
+        logic present;
+
+        if (OWNER < level) begin : g_above
+          assign reach = 1'b0;
+        end else if (OWNER == level) begin : g_own
+          assign reach = 1'b1;
+        end else begin : g_below
+          assign reach = &continues[OWNER - 1:level];
+        end
+
+        if (KIND == 0) begin : g_entry
+          assign present = 1'b1;
+        end else if (KIND == 1) begin : g_first
+          assign present = early_remove[OWNER];
+        end else begin : g_second
+          assign present = early_remove[OWNER] & ~version_linked[OWNER];
+        end
+
+        assign found[pick][index] = reach & present;
       end
-
-      if (KIND == 0) begin : g_entry
-        assign present = 1'b1;
-      end else if (KIND == 1) begin : g_first
-        assign present = remove[OWNER];
-      end else begin : g_second
-        assign present = remove[OWNER] & ~linked[OWNER];
-      end
-
-      assign member[level][index] = reach & present;
     end
 
+    always_ff @(posedge clk) begin
+      kept <= found;
+    end
+
+    if (PICKS == 2) begin : g_picked
+      assign member[level] = top_pick ? kept[1] : kept[0];
+    end else begin : g_fixed
+      assign member[level] = kept[0];
+    end
+  end
+
+  // Select the least candidate of each removal's chain, the lower index on a tie
+  for (genvar level = 4; level <= 8; level++) begin : g_level
     for (genvar index = 0; index < CANDIDATES; index++) begin : g_win
       logic [CANDIDATES-1:0] beaten;
 
@@ -108,12 +210,7 @@ module wfq_heap_chain (
     end
   end
 
-  // Order entry and node of an insert at level 4 in its own step
-  wfq_heap_earlier u_top_order (
-    .first   (entry[4]),
-    .second  (top_value),
-    .earlier (top_entry_first)
-  );
+  // Keep the lesser of entry and node of an insert at level 4, ordered a cycle early
   assign top_write = top_entry_first ? entry[4] : top_value;
   assign top_carry = top_entry_first ? top_value : entry[4];
 

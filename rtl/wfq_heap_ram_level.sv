@@ -27,7 +27,7 @@ module wfq_heap_ram_level #(
   logic                  write_side;
   logic [ROW_BITS-1:0]   write_row;
   logic [WORD_BITS-1:0]  write_word;
-  logic [ROW_BITS-1:0]   last_row;
+  logic [1:0]            forward;
   logic [WORD_BITS-1:0]  empty_word;
   logic [WORD_BITS-1:0]  wdata;
   logic [ADDRESS_BITS-1:0] address;
@@ -45,7 +45,14 @@ module wfq_heap_ram_level #(
     write_side <= write_node[0];
     write_row <= write_node[LEVEL-1:1];
     write_word <= WORD_BITS'({write_count, write_entry});
-    last_row <= read_row;
+  end
+
+  // Find a cycle early whether the read data must take the pending write of
+  // the operation ahead, for the row just read
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      forward[side] <= write_enable & (write_node[0] == side[0]) & (write_node[LEVEL-1:1] == read_row);
+    end
   end
 
   // Clear to a free count of the whole subtree
@@ -101,8 +108,7 @@ module wfq_heap_ram_level #(
       );
     end
 
-    // Take the pending write of the operation ahead for the row just read
-    assign word = (write_valid && write_side == side[0] && write_row == last_row) ? write_word : rdata[side];
+    assign word = forward[side] ? write_word : rdata[side];
     assign read_counts[side] = word[42 +: COUNT_BITS];
     assign read_items[side] = {word[42 +: COUNT_BITS] != '1, word[41:0]};
   end

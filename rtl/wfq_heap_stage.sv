@@ -4,7 +4,8 @@ module wfq_heap_stage #(
   parameter  int LEVEL = 5,
   localparam int COUNT_BITS = 10 - LEVEL,
   localparam int CHILD_BITS = LEVEL < 9 ? 9 - LEVEL : 1,
-  localparam int CHILDREN = LEVEL == 4 ? 4 : 2
+  localparam int CHILDREN = LEVEL == 4 ? 4 : 2,
+  localparam int NODES = CHILDREN / 2
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -17,14 +18,18 @@ module wfq_heap_stage #(
   input  logic [COUNT_BITS-1:0]                arrive_count,
   input  logic [CHILDREN-1:0][42:0]            child_items,
   input  logic [CHILDREN-1:0][CHILD_BITS-1:0]  child_counts,
-  input  logic                                 ahead_valid,
+  input  logic [NODES-1:0]                     link_left,
+  input  logic [NODES-1:0]                     link_right,
   input  logic                                 ahead_insert,
   input  logic                                 ahead_delete,
-  input  logic [LEVEL:0]                       ahead_node,
-  output logic                                 waiting_valid,
   output logic                                 waiting_insert,
   output logic                                 waiting_delete,
-  output logic [LEVEL-1:0]                     waiting_node,
+  output logic [42:0]                          early_entry,
+  output logic [42:0]                          early_value,
+  output logic                                 early_value_first,
+  output logic [NODES-1:0]                     early_linked,
+  output logic [NODES-1:0][42:0]               early_first,
+  output logic [NODES-1:0][42:0]               early_second,
   output logic                                 ready_valid,
   output logic                                 ready_insert,
   output logic                                 ready_delete,
@@ -42,13 +47,13 @@ module wfq_heap_stage #(
   output logic [COUNT_BITS-1:0]                ready_write_count
 );
 
-  localparam int CANDIDATES = CHILDREN / 2;
-
+  logic                  waiting_valid;
+  logic [LEVEL-1:0]      waiting_node;
   logic [42:0]           waiting_entry;
   logic [42:0]           waiting_value;
   logic [COUNT_BITS-1:0] waiting_count;
+  logic [COUNT_BITS-1:0] ready_count;
   logic [CHILD_BITS-1:0] delta;
-  logic                  pick;
 
   // Register the operation for a cycle while its children are read, except at
   // level 4, whose children come from flops in the cycle that it arrives
@@ -76,11 +81,16 @@ module wfq_heap_stage #(
     end
   end
 
+  assign early_entry = waiting_entry;
+  assign early_value = waiting_value;
+
   // Count change that the operation ahead makes at its own step
   assign delta = ahead_insert ? '1 : {{(CHILD_BITS - 1){1'b0}}, ahead_delete};
 
   if (LEVEL == 9) begin : g_leaf
-    assign pick = 1'b0;
+    assign early_linked = '0;
+    assign early_first = '0;
+    assign early_second = '0;
     assign ready_linked = 1'b0;
     assign ready_link_side = 1'b0;
     assign ready_insert_side = 1'b0;
@@ -89,40 +99,51 @@ module wfq_heap_stage #(
     assign ready_first = '0;
     assign ready_second = '0;
   end else begin : g_inner
-    logic [CANDIDATES-1:0]                 linked;
-    logic [CANDIDATES-1:0]                 insert_side;
-    logic [CANDIDATES-1:0][CHILD_BITS-1:0] left_count;
-    logic [CANDIDATES-1:0][CHILD_BITS-1:0] right_count;
-    logic [CANDIDATES-1:0][42:0]           first;
+    logic [NODES-1:0]                 linked;
+    logic [NODES-1:0]                 insert_side;
+    logic [NODES-1:0][CHILD_BITS-1:0] left_count;
+    logic [NODES-1:0][CHILD_BITS-1:0] right_count;
+    logic [NODES-1:0]                 kept_linked;
+    logic [NODES-1:0]                 kept_link_right;
+    logic [NODES-1:0]                 kept_insert_side;
+    logic [NODES-1:0][CHILD_BITS-1:0] kept_left_count;
+    logic [NODES-1:0][CHILD_BITS-1:0] kept_right_count;
+    logic [NODES-1:0][42:0]           kept_first;
+    logic [NODES-1:0][42:0]           kept_second;
+    logic                             pick;
 
     // Prepare both candidate nodes at level 4, where the step above picks late
-    for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-      logic [LEVEL-1:0] node;
-
-      assign node = CANDIDATES == 2 ? {waiting_node[LEVEL-1:1], candidate[0]} : waiting_node;
-      assign linked[candidate] = ahead_valid & (ahead_node[LEVEL:1] == node);
-      assign left_count[candidate] = child_counts[2 * candidate]
-                                   + ((linked[candidate] & ~ahead_node[0]) ? delta : '0);
-      assign right_count[candidate] = child_counts[2 * candidate + 1]
-                                    + ((linked[candidate] & ahead_node[0]) ? delta : '0);
-      assign insert_side[candidate] = left_count[candidate] == '0;
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      assign linked[node] = link_left[node] | link_right[node];
+      assign left_count[node] = child_counts[2 * node] + (link_left[node] ? delta : '0);
+      assign right_count[node] = child_counts[2 * node + 1] + (link_right[node] ? delta : '0);
+      assign insert_side[node] = left_count[node] == '0;
 
       // Put the unlinked child first, so that the second is used only when unlinked
-      assign first[candidate] = (linked[candidate] & ~ahead_node[0]) ? child_items[2 * candidate + 1]
-                                                                       : child_items[2 * candidate];
+      assign early_first[node] = link_left[node] ? child_items[2 * node + 1] : child_items[2 * node];
+      assign early_second[node] = child_items[2 * node + 1];
     end
-
-    assign pick = CANDIDATES == 2 ? waiting_node[0] : 1'b0;
 
     always_ff @(posedge clk) begin
-      ready_linked <= linked[pick];
-      ready_link_side <= ahead_node[0];
-      ready_insert_side <= insert_side[pick];
-      ready_left_count <= left_count[pick];
-      ready_right_count <= right_count[pick];
-      ready_first <= first[pick];
-      ready_second <= child_items[2 * pick + 1];
+      kept_linked <= linked;
+      kept_link_right <= link_right;
+      kept_insert_side <= insert_side;
+      kept_left_count <= left_count;
+      kept_right_count <= right_count;
+      kept_first <= early_first;
+      kept_second <= early_second;
     end
+
+    // Pick the node at the step, by the registered side of the step above
+    assign early_linked = linked;
+    assign pick = NODES == 2 ? ready_node[0] : 1'b0;
+    assign ready_linked = kept_linked[pick];
+    assign ready_link_side = kept_link_right[pick];
+    assign ready_insert_side = kept_insert_side[pick];
+    assign ready_left_count = kept_left_count[pick];
+    assign ready_right_count = kept_right_count[pick];
+    assign ready_first = kept_first[pick];
+    assign ready_second = kept_second[pick];
   end
 
   // Register the operation at its step
@@ -135,17 +156,22 @@ module wfq_heap_stage #(
     ready_insert <= waiting_insert;
     ready_delete <= waiting_delete;
     ready_node <= waiting_node;
-    if (waiting_insert) begin
-      ready_write_count <= waiting_count - 1'b1;
-    end else begin
-      ready_write_count <= waiting_count + {{(COUNT_BITS - 1){1'b0}}, waiting_delete};
-    end
+    ready_count <= waiting_count;
   end
 
-  // Order entry and node of an insert a cycle early, so that the step only
-  // selects. Level 4 orders them in its own step, and a leaf is always empty.
+  // Count the node's change in the step, from registers only
+  assign ready_write_count = ready_insert ? ready_count - 1'b1
+                                          : ready_count + COUNT_BITS'(ready_delete);
+
+  // Order entry and node of an insert a cycle early, and keep both, so that
+  // the step only selects. Level 4 is ordered by the level-3 step, and a leaf
+  // is always empty for an insert.
   if (LEVEL > 4 && LEVEL < 9) begin : g_ordered
-    logic entry_first;
+    logic        entry_first;
+    logic [42:0] kept_entry;
+    logic [42:0] kept_value;
+    logic        take_value;
+    logic        carry_value;
 
     wfq_heap_earlier u_entry_value (
       .first   (waiting_entry),
@@ -153,19 +179,22 @@ module wfq_heap_stage #(
       .earlier (entry_first)
     );
 
+    assign early_value_first = waiting_insert & ~entry_first;
+
     always_ff @(posedge clk) begin
-      if (waiting_insert) begin
-        ready_entry <= entry_first ? waiting_entry : waiting_value;
-        ready_carry <= entry_first ? waiting_value : waiting_entry;
-      end else begin
-        ready_entry <= waiting_entry;
-        ready_carry <= waiting_entry;
-      end
+      kept_entry <= waiting_entry;
+      kept_value <= waiting_value;
+      take_value <= waiting_insert & ~entry_first;
+      carry_value <= waiting_insert & entry_first;
     end
+
+    assign ready_entry = take_value ? kept_value : kept_entry;
+    assign ready_carry = carry_value ? kept_value : kept_entry;
   end else begin : g_unordered_entry
     always_ff @(posedge clk) begin
       ready_entry <= waiting_entry;
     end
+    assign early_value_first = 1'b0;
     assign ready_carry = '0;
   end
 

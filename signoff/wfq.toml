@@ -31,3 +31,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; in functional mode scan_en and test_mode are 0"
+
+# The four-state reset check fails on a design whose egress valid flag has no reset
+[[fault]]
+patch = "tests/cases/xprop_egress_no_reset.patch"
+command = "tests/xprop/run.sh"
+says = "XPROP FAIL"

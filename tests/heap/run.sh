@@ -64,11 +64,14 @@ result replay $?
 
 # Each mutant must make the testbench fail
 mutants=(
-  "forward|rtl/wfq_heap_ram_level.sv|s/write_row == last_row/1'b0/"
-  "chain|rtl/wfq_heap_chain.sv|s/assign continues\[level\] = remove\[level\] \& linked\[level\];/assign continues[level] = 1'b0;/"
-  "insert-rule|rtl/wfq_heap_chain.sv|s/remove\[OWNER\]/valid[OWNER]/g;s/assign candidate\[3 \* (level - 4)\] = entry\[level\];/assign candidate[3 * (level - 4)] = (level > 4 \&\& insert[level]) ? carry[level > 4 ? level : 5] : entry[level];/"
-  "count-link|rtl/wfq_heap_stage.sv|s/((linked\[candidate\] \& ~ahead_node\[0\]) ? delta : '0)/'0/"
+  "forward|rtl/wfq_heap_ram_level.sv|s/(write_node\[LEVEL-1:1\] == read_row)/1'b0/"
+  "chain|rtl/wfq_heap_chain.sv|s/assign continues = early_remove \& version_linked;/assign continues = '0;/"
+  "insert-rule|rtl/wfq_heap_chain.sv|s/early_remove\[OWNER\]/1'b1/g;s/assign candidate\[3 \* (level - 4)\] = entry\[level\];/assign candidate[3 * (level - 4)] = (level > 4 \&\& insert[level]) ? carry[level > 4 ? level : 5] : entry[level];/"
+  "count-link|rtl/wfq_heap_stage.sv|s/(link_left\[node\] ? delta : '0)/'0/"
   "tie|rtl/wfq_heap_step.sv|s/assign right_wins = right_first \& right_before_left;/assign right_wins = right_first;/"
+  "write-stage-order|rtl/wfq_heap_step.sv|s/assign left_first = forward_left ? forward_first : stored_left_first;/assign left_first = stored_left_first;/"
+  "write-stage-value|rtl/wfq_heap.sv|s/assign child_left\[level\] = stored | ({43{take_forward\[0\]}} \& forward_item\[level\]);/assign child_left[level] = stored;/"
+  "level-5-forward|rtl/wfq_heap.sv|s/| ({43{top_take_late\[member\]}} \& late_item\[5\])//"
 )
 for mutant in "${mutants[@]}"; do
   IFS='|' read -r name file edit <<< "$mutant"
