@@ -313,6 +313,24 @@ s+15  level-9 macro written
 Operations in the flop levels are therefore two levels apart, and those at
 levels 4 to 9 are one level apart and step in the same cycle.
 
+Write stage
+~~~~~~~~~~~
+
+In levels 0 to 5 the step only compares and registers a one-hot select. The
+node is written in the next cycle from the candidates that the step held: the
+entry, the node and both children. An operation that reads a child while that
+child is being written compares against each of the writer's candidates, and
+the writer's registered select picks the result. The children that a step
+will compare are selected a cycle early by registered one-hot lines, and
+levels 2 and 3 take their children from the grandchildren fetched in the step
+above. The level-5 nodes under both candidate level-3 nodes are fetched in the
+level-2 step. An INSERT carries both its entry and its node with an order bit,
+so that its wide select settles early in the next cycle. The compares of the
+chain, the chain membership and the links are computed in the cycle before
+the chain step and registered, which takes 125 compares, since the level-4
+node and an INSERT's entry or node each need two versions. None of this moves
+the cycle of a pop, of ``occupancy`` or of ``init_done``.
+
 Macro ports
 ~~~~~~~~~~~
 
@@ -358,7 +376,8 @@ A chain holds at most five operations, at levels 4 to 8, and its values are
 all in registers at the start of the cycle: the entry and the first child of
 each level, the second child of the level where the chain ends, and the leaf
 entry. The step compares every pair of them that can meet in one chain (85
-compares) and selects, for each level, the least of its own chain. An INSERT
+compares, registered a cycle early as given in `Write stage`_) and selects, for
+each level, the least of its own chain. An INSERT
 that moves into a linked child takes the value that the step below writes
 there as its node.
 
@@ -394,8 +413,9 @@ chain rule, the chain, the forwarding of the pending write, the count link, or
 the tie at the root), and each must fail. The unit testbench of the RTL runs
 with ``tests/heap/run.sh``. It runs the same cases against a plain priority
 queue, replays its trace through the model and requires every pop, tag, handle
-and ``occupancy`` to match in every cycle, and checks that five mutants of the
-RTL fail.
+and ``occupancy`` to match in every cycle, and checks that eight mutants of the
+RTL fail. The model describes the pipeline at the level of the steps above and
+leaves out the write stage, which no port can see.
 
 Sizes and margins
 -----------------
