@@ -375,7 +375,7 @@ leaf (level 9)                      its entry, or empty for a DELETE
 A chain holds at most five operations, at levels 4 to 8, and its values are
 all in registers at the start of the cycle: the entry and the first child of
 each level, the second child of the level where the chain ends, and the leaf
-entry. The step compares every pair of them that can meet in one chain (85
+entry. The step compares every pair of them that can meet in one chain (125
 compares, registered a cycle early as given in `Write stage`_) and selects, for
 each level, the least of its own chain. An INSERT
 that moves into a linked child takes the value that the step below writes
