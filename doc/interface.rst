@@ -49,7 +49,7 @@ Bits         Field   Meaning
 11 to 0      length  message length in bytes; 0 is taken as 1
 ============ ======= ======================================================
 
-Each port has its own FIFO of ``SKID_DEPTH`` entries (8 in this build).
+Each port has its own FIFO of ``SKID_DEPTH`` entries (4 in this build).
 ``in_ready[p]`` is high while FIFO p has room. One port alone can transfer a
 burst of ``SKID_DEPTH`` descriptors on consecutive edges, and one descriptor
 every two cycles when sustained. An arbiter takes one descriptor every two

@@ -75,9 +75,12 @@ every two cycles at most, in cycles in which the tag unit opens a slot. The tag
 unit keeps the slot closed while a weight access, a sweep slot of its own or a
 full heap needs it. The grant register is stage T0 of the tag pipeline.
 
-``SKID_DEPTH`` is 8, the planned value. The requirements accept 4 to 12. The
-first synthesis counts the cells, and the depth is then set to come nearest
-47,000 placed cells. The run records give the counts.
+``SKID_DEPTH`` is 4. The requirements accept 4 to 12, and the depth was set
+to come nearest 47,000 placed cells. At 8, the planned value, the design
+synthesized to 53,486 cells and placed 51,490, because the heap's write stage
+and early fetches, which its level step needed for timing, added about 9,000
+cells to the plan's estimate. Each entry of depth costs about 650 placed cells
+over the eight FIFOs, so 4 comes nearest. The run records give the counts.
 
 Tag unit
 ~~~~~~~~

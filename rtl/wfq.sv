@@ -1,7 +1,7 @@
 // Weighted fair-queue scheduler
 
 module wfq #(
-  parameter int SKID_DEPTH = 8
+  parameter int SKID_DEPTH = 4
 ) (
   input  logic [7:0]   in_valid,
   output logic [7:0]   in_ready,
