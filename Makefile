@@ -5,7 +5,7 @@ PYTHON     ?= python3
 CONFIG     := signoff/wfq.toml
 JOBS       ?= 8
 
-.PHONY: all model bench mutants coverage early floorplan-check test signoff lock help
+.PHONY: all model bench mutants early test signoff lock
 
 all: model bench
 
@@ -22,18 +22,18 @@ bench:
 
 # Bench, mutants and coverage
 mutants:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # Constraints and taps on the globally placed database
-early: $(FLOW_CI_DB)
-	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_CI_DB) --out build/signoff/early
+early: build/flow/global.odb
+	signoff run $(CONFIG) -j $(JOBS) --early build/flow/global.odb --out build/signoff/early
 
 # Test command of CI
 test:
 	scripts/test.sh
 
-# Whole sign-off from a clean build
-signoff: $(FLOW_FINAL)
+# Whole sign-off; the flow ends at placement for now, so the layout checks fail and stand in signoff/pending
+signoff: build/flow/place.odb
 	signoff run $(CONFIG) -j $(JOBS)
 
 lock:

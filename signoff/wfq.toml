@@ -37,3 +37,31 @@ reason = "scan chains are stitched in the layout; in functional mode scan_en and
 patch = "tests/cases/xprop_egress_no_reset.patch"
 command = "tests/xprop/run.sh"
 says = "XPROP FAIL"
+
+# Scan shift: the functional ports keep the budgets of the functional mode,
+# since the block's neighbours and wires are the same in both modes
+[[timing.port]]
+name = ["in_valid", "in_desc", "in_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["out_valid", "out_handle", "out_tag"]
+modes = ["shift"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+output_ns = [0.0, 1.1]

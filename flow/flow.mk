@@ -1,0 +1,80 @@
+# wfq flow
+
+FLOW_BUILD ?= build/flow
+FLOW_SDC ?= constraints/func.sdc
+FLOW_CPUS ?= 0-7
+FLOW_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SKID_DEPTH ?=
+export FLOW_BUILD FLOW_SDC FLOW_RTL_FILES SKID_DEPTH
+
+FLOW_OPENROAD = env QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads 8 -exit
+FLOW_YOSYS = taskset -c $(FLOW_CPUS) yosys
+FLOW_STAMP = sh flow/lib/stamp.sh
+FLOW_LOG = sh flow/lib/run.sh
+
+FLOW_SETTINGS = flow/wfq/setup.tcl flow/lib/kit.tcl
+FLOW_TIMING = $(wildcard constraints/*.sdc) flow/lib/longlife.tcl flow/wfq/longlife_grade.tcl \
+  flow/lib/open.tcl flow/lib/timing.tcl
+FLOW_FLOORPLAN = flow/lib/floorplan.tcl flow/wfq/floorplan.tcl flow/wfq/pins.tcl flow/wfq/pdn.tcl
+FLOW_PLACE = flow/lib/place.tcl flow/lib/global_checks.tcl
+
+.PHONY: flow-synth flow-floorplan flow-place flow-ci check-floorplan test-check-floorplan test-global-checks test-longlife flow-force
+
+flow-synth: $(FLOW_BUILD)/synth.v
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-place: $(FLOW_BUILD)/place.odb
+flow-ci: $(FLOW_BUILD)/global.odb
+
+$(FLOW_BUILD):
+	mkdir -p $@
+
+# Synthesis
+$(FLOW_BUILD)/synth.stamp: flow-force | $(FLOW_BUILD)
+	@$(FLOW_STAMP) $@ -s "SKID_DEPTH=$(SKID_DEPTH)" $(FLOW_RTL_FILES) flow/lib/synth.tcl $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
+	@$(FLOW_LOG) synthesis $(FLOW_BUILD)/synth.log $(FLOW_YOSYS) -c flow/lib/synth.tcl
+	@grep -m1 -E '^ +[0-9]+ +[-0-9.E+]+ +cells$$' $(FLOW_BUILD)/synth_stat.txt | awk '{print "synthesis: " $$1 " cells"}'
+
+# Floorplan, pins and power grid
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/synth.v $(FLOW_FLOORPLAN) $(FLOW_TIMING) $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/floorplan.stamp
+	@$(FLOW_LOG) floorplan $(FLOW_BUILD)/floorplan.log $(FLOW_OPENROAD) flow/lib/floorplan.tcl
+	@grep '^floorplan: cells\|^floorplan: .*narrow' $(FLOW_BUILD)/floorplan.log
+
+# Placement, and the CI variant that stops after global placement
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/floorplan.odb $(FLOW_PLACE) $(FLOW_TIMING) $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
+	@$(FLOW_LOG) placement $(FLOW_BUILD)/place.log $(FLOW_OPENROAD) flow/lib/place.tcl
+	@cat $(FLOW_BUILD)/reports/place_summary.txt
+
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
+	@FLOW_STOP=global $(FLOW_LOG) "global placement" $(FLOW_BUILD)/global.log $(FLOW_OPENROAD) flow/lib/place.tcl
+	@tail -1 $(FLOW_BUILD)/global.log
+
+# Floorplan targets on the placed design
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-global: $(FLOW_BUILD)/global.odb
+	env CHECK_DB=global.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+test-check-floorplan: $(FLOW_BUILD)/place.odb
+	@sh flow/lib/expect_failure.sh "the specification wants east" \
+	  env CHECK_SETTINGS=tests/cases/floorplan_wrong_side.tcl $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+test-global-checks: $(FLOW_BUILD)/global.odb
+	@sh flow/lib/expect_failure.sh "while reading the constraints" \
+	  env FLOW_SDC=tests/cases/unmatched.sdc FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/lib/recheck_global.tcl
+
+# Long-life setup script: passes on the grade, stops on each looser input
+test-longlife:
+	@$(FLOW_OPENROAD) tests/cases/longlife_probe.tcl > /dev/null && echo "longlife: grade accepted"
+	@for grade in tests/cases/longlife_loose_*.tcl; do \
+	  sh flow/lib/expect_failure.sh "looser than the kit" \
+	    env LONGLIFE_GRADE=$$grade $(FLOW_OPENROAD) tests/cases/longlife_probe.tcl || exit 1; \
+	done

@@ -1,0 +1,7 @@
+module longlife_probe (
+  input  clk,
+  input  d,
+  output q
+);
+  DFFHQNx1_ASAP7_75t_L register (.CLK(clk), .D(d), .QN(q));
+endmodule
