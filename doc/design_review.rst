@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who worked concrete cases through it. A second reading of the plan found R16
-and R17. Each row gives the failing case, its severity, the fix now in the
+and R17, and the placed timing of the first trial runs showed R18. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. No requirement was eased.
 
 .. list-table::
@@ -132,3 +132,15 @@ specification, and the test or run that covers it. No requirement was eased.
        starts; after a fabric reset no request starts until the acknowledge
        of the old one is seen low.
      - bench run ``fabric_reset``; crossing check on the netlist
+   * - R18
+     - Placed timing at SS (run r4) starts its worst path at the read data of a
+       level-9 macro and ends, 22 cells later, in a registered compare of the
+       heap chain. The write stage that met the level-step timing moved the
+       chain compares into the read cycle, so the macro read data is no
+       longer registered before the step, as the requirements fix it.
+     - serious
+     - Open. Either restore the read data register ahead of the compares and
+       win the time back elsewhere in the chain, or review the changed step
+       against the requirements.
+     - placed timing in the run records; the heap unit bench and model replay
+

@@ -14,6 +14,7 @@ Run  RTL commit   Stage reached  Cells       WNS (ps)    TNS (ps)   Hold (ps)  O
 r1   079ef3a      placement      41,783      -246.1      -3,276.5   -22.1      not run not run    11,845
 r2   d3ab5cb+     placement      42,697      -4.6        -21.9      -22.1      not run not run    not kept
 r3   fbf2157      global route   51,490      -1.9        -4.2       -22.2      0       not run    13,372
+r4   eb24a49      global route   48,656      -0.8        -0.8       -22.1      0       not run    12,889
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -25,6 +26,7 @@ Records
 
 * `r1: first placement`_ (the out_ready path into the POPPED counter)
 * `r3: heap write stage and the FIFO depth`_
+* `r4: SKID_DEPTH 4`_
 
 r1: first placement
 ~~~~~~~~~~~~~~~~~~~
@@ -86,3 +88,28 @@ Not checked in these runs: the clock tree, hold repair, detailed routing and
 every sign-off check after placement. The electrical report of r3 shows
 transitions far over 160 ps on constant nets (a single tie cell drives the
 unused write-data bits of the level-9 macros); this is open.
+
+r4: SKID_DEPTH 4
+~~~~~~~~~~~~~~~~
+
+The same flow on the RTL of commit eb24a49, with ``SKID_DEPTH`` at 4, and
+the flow scripts as committed next. Synthesis gave 50,492 cells, 7,026 um2 of
+cells and 5,794 um2 of macros, so the core is 185.490 by 123.660 um (1.500 to
+1) at 55.89%, and the die 187.650 by 125.820 um. From the summary of the run::
+
+   slow  setup WNS     -0.8 ps  TNS       -0.8 ps  hold WNS      7.5 ps
+   fast  setup WNS    269.7 ps  TNS        0.0 ps  hold WNS    -22.1 ps
+   standard cells 48656: SL 4296 (8.8%), L 16274 (33.4%), R 28086 (57.7%)
+   global route (resources, demand, usage, overflow): 3999951 592024 14.80% 0 / 0 / 0
+
+The worst path at SS runs from the read data of a level-9 macro, about 250 ps
+with the 1.15 macro derate, through about 22 cells into a registered compare
+of the heap chain. The chain compares take the macro read data before its
+register, which the requirements' fixed level step does not allow; this is
+listed in the design review as R18 and is open.
+
+Two more items are open from the electrical report: ``scan_en``, held by case
+analysis, reaches 126 clock gates unbuffered (about 1,090 ps of transition),
+and the unused write-data bits of the macros hang on one tie cell. Both
+exceed the 160 ps limit and wait for the repair after the clock tree.
+

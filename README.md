@@ -7,7 +7,7 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Placement of wfq, run r3](doc/images/place.png)
+![Placement of wfq, run r4](doc/images/place.png)
 
 The design is not signed off. The RTL, its reference models and bench, the
 constraints and the flow through placement are in place; the clock tree,
@@ -15,30 +15,30 @@ routing, GDS, the hand-off views and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit fbf2157 (RTL) and the run named in each row; the runs
-are in [runs/runs.rst](runs/runs.rst). Placement figures are before the clock
-tree, with ideal clocks.
+Figures come from the RTL of commit eb24a49 and the run named in each row;
+the runs are in [runs/runs.rst](runs/runs.rst). Placement figures are before
+the clock tree, with ideal clocks.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup WNS -1.9 ps, TNS -4.2 ps at placement | run r3 |
-| Fabric clock | 2.5 ns | met at placement | run r3 |
-| Hold at SS and FF | no violation | not judged: no clock tree yet (FF -22.2 ps with ideal clocks) | run r3 |
+| Core clock at SS, aged | 1.176 ns | setup WNS -0.8 ps, TNS -0.8 ps at placement | run r4 |
+| Fabric clock | 2.5 ns | met at placement | run r4 |
+| Hold at SS and FF | no violation | not judged: no clock tree yet (FF -22.1 ps with ideal clocks) | run r4 |
 | Throughput | at least 425.0 M messages/s | 425.17 | bench run `workload` |
 | Arrival to eligible | at most 12 cycles | 8 edges | bench, every run |
-| Synthesized cells | at most 76,000 | 53,486 at `SKID_DEPTH` 8 | run r3 |
-| Placed cells | about 47,000 | 51,490 at `SKID_DEPTH` 8; now 4 | run r3 |
-| Outline | 3:2 at 56% | 188.784 x 125.820 um core, 55.98% | run r3 |
-| SLVT share | at most 32% | 8.3% | run r3 |
-| Global route overflow | none | 0 | run r3 |
-| Transition | 160 ps data, 90 ps clock | not met: constant nets at placement | run r3 |
+| Synthesized cells | at most 76,000 | 50,492 | run r4 |
+| Placed cells | about 47,000 | 48,656 at `SKID_DEPTH` 4, the smallest accepted depth | run r4 |
+| Outline | 3:2 at 56% | 185.490 x 123.660 um core, 55.89% | run r4 |
+| SLVT share | at most 32% | 8.8% | run r4 |
+| Global route overflow | none | 0 | run r4 |
+| Transition | 160 ps data, 90 ps clock | not met: `scan_en` and tie nets at placement | run r4 |
 | Static IR drop | 2% per rail | not run | |
 | Clock trunks on M5 to M7 | 0 violations | not run: no clock tree yet | |
-| Bench, coverage, mutants | pass | pass; 99% of lines; 27 of 30 and 16 of 20 mutants | `make mutants` |
+| Bench, coverage, mutants | pass | pass; 99% of lines; 27 of 30 and 16 of 20 mutants | `make mutants` at commit fbf2157 |
 
-`SKID_DEPTH` is now 4, the accepted depth nearest to 47,000 placed cells; the
-flow has not yet placed that build. The open items stand in
-[signoff/pending](signoff/pending).
+The heap's chain compares take the macro read data before its register, which
+the requirements' fixed level step does not allow (design review R18, open).
+The open items stand in [signoff/pending](signoff/pending).
 
 ## What you need
 
