@@ -63,6 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=heap",
+      "+test=dense +seed=3",
       "+test=flood",
       "+test=weight",
       "+test=core_reset",
