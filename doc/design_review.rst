@@ -22,7 +22,7 @@ specification, and the test or run that covers it. No requirement was eased.
      - serious
      - The steps at levels 4 to 8 are a chain of up to five operations; each
        step compares all of at most 11 registered candidates in parallel.
-     - heap model, R1 cases; heap unit bench; bench run ``random``
+     - heap model, R1 cases; heap unit bench; bench runs ``random``, ``dense``
    * - R2
      - Two INSERTs through one level-6 node: the second takes the least of the
        entry and the children as the first one's node, and loses the node's
@@ -44,14 +44,14 @@ specification, and the test or run that covers it. No requirement was eased.
      - serious
      - The bypass forwards the whole word, W into T3 and F into T4; a weight
        write carries its W from T0.
-     - bench run ``weights``
+     - bench run ``weight``
    * - R5
      - A core reset with a full heap leaves old entries in the heap macros; a
        later delete promotes a dropped handle.
      - serious
      - The 256-cycle initialization clears all eight heap macros as well as the
        session table.
-     - bench run ``core_reset``; gate-level runs from random memory contents
+     - bench run ``core_reset``; gate-level runs from random memory contents (not run yet)
    * - R6
      - ``rst_n`` falls just after an edge; the registered ``in_ready`` stays
        high one more edge and a descriptor is taken while the FIFO clears.
@@ -72,7 +72,7 @@ specification, and the test or run that covers it. No requirement was eased.
      - serious
      - Each reset synchronizer asserts and releases on its clock edge, so the
        reset is a timed path; the payload has no reset (R17).
-     - bench run ``fabric_reset``; reset paths timed in both modes
+     - bench run ``fabric_reset``; reset paths timed in both modes (at placement only)
    * - R9
      - A REPLACE whose entry is earlier than the root pops the root first, and
        V steps back.
@@ -107,7 +107,7 @@ specification, and the test or run that covers it. No requirement was eased.
      - Direct weight registers do not fit a 4 KB window.
      - minor
      - Weights are written and read through ``SESSION`` and ``WEIGHT``.
-     - bench run ``weights``
+     - bench run ``weight``
    * - R15
      - The level-4 flop step is the tightest path, 1,100 to 1,190 ps against
        1,126 ps.
@@ -131,7 +131,7 @@ specification, and the test or run that covers it. No requirement was eased.
      - The payload flops have no reset and are loaded only when a request
        starts; after a fabric reset no request starts until the acknowledge
        of the old one is seen low.
-     - bench run ``fabric_reset``; crossing check on the netlist
+     - bench run ``fabric_reset``; control unit bench; crossing check on the netlist (not run yet)
    * - R18
      - Placed timing at SS (run r4) starts its worst path at the read data of a
        level-9 macro and ends, 22 cells later, in a registered compare of the

@@ -34,7 +34,7 @@ the clock tree, with ideal clocks.
 | Transition | 160 ps data, 90 ps clock | not met: `scan_en` and tie nets at placement | run r4 |
 | Static IR drop | 2% per rail | not run | |
 | Clock trunks on M5 to M7 | 0 violations | not run: no clock tree yet | |
-| Bench, coverage, mutants | pass | pass; 99% of lines; 27 of 30 and 16 of 20 mutants | `make mutants` at commit fbf2157 |
+| Bench, coverage, mutants | pass | pass; 99% of lines; 26 of 30 and 16 of 20 mutants | `make mutants` |
 
 The heap's chain compares take the macro read data before its register, which
 the requirements' fixed level step does not allow (design review R18, open).
