@@ -40,6 +40,25 @@ The heap's chain compares take the macro read data before its register, which
 the requirements' fixed level step does not allow (design review R18, open).
 The open items stand in [signoff/pending](signoff/pending).
 
+## Known weaknesses
+
+- Mutants that the bench does not catch: an inverted middle bit of the egress's
+  V difference, whose sign alone is used (equivalent, but the prover does not
+  always decide it in time); the macro enable in test mode; equality and order
+  bits of a few compares in the heap chain and the level-0 step, which act
+  only between near-equal tags; and `hresp` during a fabric reset that meets
+  the second cycle of an ERROR response.
+- Three crossing rules (the acknowledge synchronizer resetting to 1, the
+  request edge detector resetting to 1, the payload loaded only at a request's
+  start) hold by design and by the crossing check's structure, but no bench
+  run can tell them apart from the alternative, because the minimum reset
+  lengths already cover those cases.
+- The bench's exact check of V has one edge of slack, since pop edges are not
+  visible at the ports, and a REPLACE that pops one slot late would still pass
+  the 12-edge bound.
+- The heap's unit bench reads internal signals of the heap to align its
+  operations.
+
 ## What you need
 
 - `signoff`, the sign-off command of this machine. Only its verdict SIGNOFF
