@@ -34,6 +34,19 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# Give every clock gate a stronger drive. The tree builder sizes its own
+# buffers but leaves each gate at the size synthesis chose, and in run r10 an
+# ICGx1 driving 17 fF gave its registers 177 ps clock transitions at TT.
+set gate_master [[ord::get_db] findMaster $cts_clock_gate]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates given [$gate_master getName]"
+
 # Build the tree from LVT buffers, with the wire estimate of the trunk layers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -101,7 +114,7 @@ estimate_parasitics -placement
 report_clock_skew > [file join $reports cts_skew.rpt]
 
 # Repair transitions, then setup, then hold at both corners
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
@@ -111,7 +124,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent

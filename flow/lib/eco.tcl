@@ -117,7 +117,7 @@ set_routing_layers -signal [join $route_signal_layers -] -clock [join $longlife_
 set_global_routing_layer_adjustment [join $route_signal_layers -] $grt_adjustment
 tee -file [file join $reports eco_grt_full.rpt] [list global_route -allow_congestion -verbose]
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent

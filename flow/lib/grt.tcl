@@ -60,7 +60,7 @@ foreach bterm [$block getBTerms] {
 puts "grt: buffered [llength $cts_clock_ports] clock ports, moved $moved output buffers to their pins"
 global_connect
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
@@ -88,7 +88,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
 # underestimates, and route again what the repair changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent

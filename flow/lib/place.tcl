@@ -36,9 +36,14 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global"} {
   exit
 }
 
+# Give every port a buffer of its own at its pin, so that no port meets logic
+# directly and each port's load or drive is one known cell. Run r10 left 36
+# ports wired straight to logic. The clock ports get theirs at global routing.
+buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 repair_timing -setup -repair_tns 100
 
 # Legalize

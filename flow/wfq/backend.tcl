@@ -6,6 +6,7 @@ set backend_case_analysis {test_mode 0}
 # Clock tree
 set cts_clock_ports {clk hclk}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_clock_gate ICGx3_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
