@@ -23,6 +23,7 @@ r7   87c8803      clock tree     63,174      -14.8       -82.7      -33.7      n
 r8   87c8803      clock tree     57,482      -17.5       -132.7     -1.8       not run not run    14,454
 r9   c9f7852      detailed route 58,654      -6.9        -18.1      +5.0       0       1,000      14,449
 r10  c9f7852      final, GDS     62,919      -45.1       -2,641.1   +0.2       0       0          not kept
+r11  c9f7852      sign-off       62,919      -45.1       -2,641.1   +0.2       0       0          14,461
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -32,6 +33,8 @@ read data register of R18, in two steps, on top of commit 87c8803 and with
 that commit's flow, which had no scan yet. r7 and r8 ran the RTL of commit
 87c8803 with the flow from the working tree between commits cdb52ca and
 ca08936; r8 started from the placement of r7.
+r11 is ``make signoff`` on a clean checkout of commit 07a9979, with the flow
+of r10 and its figures; its area is cells and macros from the sign-off report.
 
 Records
 -------
@@ -43,6 +46,8 @@ Records
 * `r7 and r8: scan and the first clock tree`_
 * `r9: first routed database`_
 * `r10: first routed layout without violations`_
+* `r11: make signoff from a clean checkout`_
+* `r12: port buffers, transitions under case analysis, clock gates`_
 
 r1: first placement
 ~~~~~~~~~~~~~~~~~~~
@@ -283,3 +288,101 @@ final database of this run is the routed one without repair. Cells: 59,513
 and 3,406 taps. The sign-off run on it ended SIGNOFF FAIL with the misses
 that signoff/pending lists; hold passed there (+0.2 ps). Cells and hold in
 the table are from the sign-off run; area was not kept.
+
+r11: make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF_ARGS=--record make signoff`` on a fresh clone of commit 07a9979,
+with an empty build folder (``FLOW_CPUS`` 8-14, ``JOBS`` 7). Its flow is that
+of run r10 with the repair stage off, and it reproduced r10 exactly: the
+same violation counts after each pass of detailed routing (27036 5300
+4580 116 0), the same routed timing (-45.1 ps at SS, TNS -2,641.1 ps) and
+the same sign-off figures. The sign-off run took 1,805 s and ended::
+
+   SIGNOFF FAIL wfq (not signed off): 25 passed; failed: record; open: ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The one failed section is the pending row ``wfq:record``, which this run
+resolved by writing runs/signoff.csv; the row is gone and the file is
+committed. The open sections are those of r10 (setup, data and clock
+transition, port buffers, IR drop), with the figures of signoff/pending.
+Excerpts: runs/r11/make-signoff.txt and runs/r11/flow-summary.txt.
+
+The project's own checks ran after the sign-off run in the same command,
+and each also failed once on its bad input as it should:
+
+- scan shift simulation of the routed netlist: 16 of 16 chains pass (563 s);
+- clock-layer check: 487 violations, on 216 of the 361 trunk nets, with
+  241 um of wire and their vias on M2 to M4 beyond the 0.384 um window at
+  their pins (fail);
+- targets: placed cells 59,513 against 47,000 (fail), floorplan utilization
+  59.44% with the scan flops swapped in against 56% (fail), clock
+  transition 201.1 ps at SS against 90 ps on 25 register and macro pins
+  (fail); SLVT 8.7%, pin sides, port-register skew and latency pass;
+- floorplan check on the placed database and the four-state reset check:
+  pass.
+
+``make signoff`` exits 1 on these misses: ``signoff: 3 passed, 3 failed``.
+
+r12: port buffers, transitions under case analysis, clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three misses of r10 had one cause each in the flow, found in the sign-off
+report and in the flow's own reports of r10:
+
+- 36 ports met logic with no buffer between. Placement now gives every port
+  a buffer of its own at its pin (268 inputs and 101 outputs, BUFx4).
+- The nets that ``test_mode`` feeds kept transitions of up to 759 ps. The
+  worst is the output of ``_81978_``, an INVx1 of ``test_mode`` whose 8 loads
+  gate the write enables of the heap macros along 120 um of the south edge
+  (27 fF of wire). The resizer passes over any net whose value case analysis
+  fixes, and the flow holds ``test_mode`` at 0. On the placed database of
+  r10, ``repair_design`` with ``test_mode`` held found only the five
+  ``scan_out`` ports; with it free::
+
+     [INFO RSZ-0034] Found 8 slew violations.
+     [INFO RSZ-0039] Resized 2 instances.
+     [INFO RSZ-0038] Inserted 7 buffers in 8 nets.
+
+  and no pin over 160 ps was left. Every transition repair of the flow now
+  runs with ``test_mode`` free and holds it at 0 again afterwards.
+- The registers behind clock gates had 177 ps of clock transition at TT
+  (limit 60 ps), 201 ps at SS in the flow's own check, at the tag table's
+  enable flops. The tree builder sizes its own buffers but leaves each gate
+  as synthesis chose it, ICGx1. All 125 gates are now ICGx3 before the tree
+  is built.
+
+On the placed database of r10 the three changes together left no
+transition violator. Run r12 is ``SIGNOFF_ARGS=--record make signoff`` on a
+fresh clone of commit b762d31 (``FLOW_CPUS`` 0-7, ``JOBS`` 8). Its stages
+so far, against r11:
+
+================================ ========== ==========
+Figure                           r11        r12
+================================ ========== ==========
+Placed cells before the tree     49,889     50,267
+Setup WNS at SS, clock tree      -0.1 ps    +0.1 ps
+Cells after the clock tree       57,553     56,876
+Setup WNS at SS, global route    -20.6 ps   -20.4 ps
+Setup TNS at SS, global route    -163.4 ps  -70.2 ps
+Hold WNS at FF, global route     -25.5 ps   -24.4 ps
+Pins over 160 ps, global route   37         8
+Global route overflow            0          0
+================================ ========== ==========
+
+Placement's electrical report of r12 has no violator. The pins left at
+global route are behind long-wire buffers and one clock gate's clock pin;
+they were not read further. At the time of writing, detailed routing of
+r12 was running (27357 then 5206 violations after its first two passes); its
+routed and sign-off figures are not in this record.
+
+Not changed in r12, and read from the r10 sign-off's voltage file of VDD
+(the worst cell supply in each square of 12 um): the static drop runs from
+4 mV in the north-east to about 40 mV along the south edge, is over the
+14 mV of 2% in most squares, and reaches 61 mV at the south-east corner by
+the level-6 macro. A fakeram_32x46
+is 6.08 um wide, so with the M5 straps at a 5.4 um pitch one VDD strap
+crosses its fourteen M4 supply rails, and the macro's whole current climbs
+that strap of 0.12 um to the M6 straps. The macros draw 63.1 mW of the
+79.6 mW total. The grid needs straps over each macro at a finer pitch and
+more M7 straps than the one pair every 21.6 um; this is open.

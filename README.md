@@ -7,45 +7,56 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, run r10, filler hidden](doc/images/route.png)
+![Routed layout of wfq, run r11, filler hidden](doc/images/route.png)
 
-The design is not signed off. The RTL is frozen at commit c9f7852. Run r10
-(flow of commit 55d888a) reached a routed database with no detailed-routing
-violation in five passes, and a whole `signoff run` on its final database
-and GDS, made in a separate checkout rather than through `make signoff`,
-ended SIGNOFF FAIL. Its misses: setup at SS of -45.1 ps on 204 endpoints,
-126 pins over the transition limit, 36 input ports without a buffer, clock
-transition over 60 ps at TT on 38 pins, and static IR drop of 8.74% (VDD) and
-7.51% (VSS) against 2%. Every other check passed or failed only on a stale
-open-item row. The routed-database repair stage is off (`eco_repair 0`),
-since its incremental routing left changed nets unrouted; the stage passes
-the routed database through. The open items stand in
-[signoff/pending](signoff/pending). The targets table below still gives
-run r9's figures except where this paragraph names run r10.
+The design is not signed off. The RTL is frozen at commit c9f7852. Run r11
+is `SIGNOFF_ARGS=--record make signoff` on a clean checkout of commit
+07a9979: the flow to a routed database with no detailed-routing violation,
+filler, DEF, netlist and GDS, then `signoff run signoff/wfq.toml` in both
+modes at every corner and the project's own checks. It ended SIGNOFF FAIL,
+failing only on the pending row of the record, which the run itself resolved
+by writing runs/signoff.csv; that row is gone. Open: setup at SS, data and
+clock transitions, port buffers and static IR drop. The misses stand in
+[signoff/pending](signoff/pending) and in the table below. The repair stage
+on the routed database is off (`eco_repair 0`), since its incremental
+routing left changed nets unrouted; the stage passes the routed database
+through.
+
+Commit b762d31 changes the flow for three of those misses (a buffer at every
+port, transition repair with `test_mode` free, clock gates at x3). Run r12
+is `make signoff` on a clean checkout of that commit. When this text was
+written it had passed the clock tree (setup +0.1 ps at SS) and global
+routing (-20.4 ps at SS, overflow 0, 8 pins over 160 ps in the flow's own
+report there against 37 in r10) and was in detailed routing; none of its
+figures is in the table below, and the changes are not signed off.
 
 ## Targets and results
 
-Figures come from run r9 (RTL of commit c9f7852, flow of commit defac15)
-unless the row names another source; the runs are in
-[runs/runs.rst](runs/runs.rst).
+Figures come from run r11 (RTL of commit c9f7852, the flow of commit
+07a9979, `make signoff` on a clean checkout): the sign-off report where the
+row says sign-off, the project's own checks where it says own check. The
+runs are in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup WNS -6.9 ps, TNS -18.1 ps at global route | run r9 |
-| Fabric clock | 2.5 ns | met at global route | run r9 |
-| Hold at SS and FF | no violation | +20.2 ps (SS), +5.0 ps (FF) at global route | run r9 |
-| Throughput | at least 425.0 M messages/s | 425.17 | bench run `workload`, run function |
-| Arrival to eligible | at most 12 cycles | 8 edges | bench, every run |
-| Synthesized cells | at most 76,000 | 50,337 | run r9 |
-| Placed cells | about 47,000 | 49,975 before the tree, 58,654 at global route (6,951 hold buffers) | run r9 |
-| Outline | 3:2 at 56% | 185.112 x 123.390 um core, 55.81% at the floorplan | run r9 |
-| SLVT share | at most 32% | 8.2% after the tree | run r9 |
-| Global route overflow | none | 0 | run r9 |
-| Scan | 16 chains of at most 600 flops a domain | 16 chains; core-clock chains of 660 and 661 flops | run r9 |
-| Transition | 160 ps data, 90 ps clock | clock met; 17 data pins over 160 ps (worst 274 ps) at global route | run r9 |
-| Static IR drop | 2% per rail | not run: no routed database | |
-| Clock trunks on M5 to M7 | 0 violations | not run on a routed database; the check passes on drawn trunks and fails on one forced onto M3 | |
-| Bench, coverage, mutants | pass | pass; 99.4% of lines, 98.7% of branches; 26 of 30 and 16 of 20 mutants | run function |
+| Target | Specification | Measured | Status | Source |
+|---|---|---|---|---|
+| Core clock at SS, aged | 1.176 ns | setup -45.1 ps, 204 of 20,851 endpoints, TNS -2,641 ps, in both modes | open | r11 sign-off |
+| Hold at SS, TT and FF | no violation | +0.2 ps (FF), +20.7 ps (SS) | closed | r11 sign-off |
+| Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
+| Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r11 sign-off |
+| Placed cells | about 47,000 | 59,513 and 3,406 taps; the clock tree and hold buffers add most | open | r11 own check |
+| Outline | 3:2 at 56% | core 185.112 x 123.390 um; 55.81% at the freeze figures, 59.44% once scan has swapped the flops | open | r11 own check |
+| SLVT share | at most 32% | 8.7% | closed | r11 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r11 flow, sign-off |
+| DRC, LVS, antenna | clean | pass | closed | r11 sign-off |
+| Scan | 16 chains of at most 600 flops | 16 chains; 15 core-clock chains of 660 and 661; shift simulation of the routed netlist passes on every chain | open | r11 own check |
+| Data transition | 160 ps | 126 pins over at SS, worst 759 ps | open | r11 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 201.1 ps at SS (25 register and macro pins over), 177.5 ps at TT (38 pins over) | open | r11 own check, sign-off |
+| Port buffers | a buffer at every port | 36 ports meet logic directly | open | r11 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 487 violations: 216 of the 361 trunk nets have wire or vias on M2 to M4 beyond the 0.384 um window at their pins, 241 um of wire in all | open | r11 own check |
+| Static IR drop | 2% per rail | 8.74% (61.1 mV) VDD, 7.51% VSS, at the south-east level-6 macro | open | r11 sign-off |
+| Power | from the workload | 79.58 mW at TT, 63.11 mW of it in the macros | for the record | r11 sign-off |
+| Bench, coverage, mutants | pass | pass; 99.4% of lines, 98.7% of branches; 26 of 30 and 16 of 20 mutants | closed | sign-off, run function |
 
 ## RTL freeze
 
