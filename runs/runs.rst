@@ -24,6 +24,7 @@ r8   87c8803      clock tree     57,482      -17.5       -132.7     -1.8       n
 r9   c9f7852      detailed route 58,654      -6.9        -18.1      +5.0       0       1,000      14,449
 r10  c9f7852      final, GDS     62,919      -45.1       -2,641.1   +0.2       0       0          not kept
 r11  c9f7852      sign-off       62,919      -45.1       -2,641.1   +0.2       0       0          14,461
+r12  c9f7852      sign-off       62,015      -36.8       -1,501.0   -5.3       0       0          14,408
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -34,7 +35,8 @@ that commit's flow, which had no scan yet. r7 and r8 ran the RTL of commit
 87c8803 with the flow from the working tree between commits cdb52ca and
 ca08936; r8 started from the placement of r7.
 r11 is ``make signoff`` on a clean checkout of commit 07a9979, with the flow
-of r10 and its figures; its area is cells and macros from the sign-off report.
+of r10 and its figures; r12 is the same on commit b762d31. Their figures,
+area included (cells and macros), are from the sign-off report.
 
 Records
 -------
@@ -370,11 +372,48 @@ Pins over 160 ps, global route   37         8
 Global route overflow            0          0
 ================================ ========== ==========
 
-Placement's electrical report of r12 has no violator. The pins left at
-global route are behind long-wire buffers and one clock gate's clock pin;
-they were not read further. At the time of writing, detailed routing of
-r12 was running (27357 then 5206 violations after its first two passes); its
-routed and sign-off figures are not in this record.
+Placement's electrical report of r12 has no violator. Detailed routing ran
+five passes (27357 5206 4408 141 0). The sign-off run took 1,593 s and
+ended::
+
+   SIGNOFF FAIL wfq (not signed off): 25 passed; failed: record; open: ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+Again only the record's pending row failed; r12's runs/signoff.csv is
+committed. Against r11:
+
+============================== ================ ================
+Figure                         r11              r12
+============================== ================ ================
+Setup WNS at SS                -45.1 ps         -36.8 ps
+Setup TNS at SS                -2,641 ps        -1,501 ps
+Setup endpoints missing        204              158
+Hold WNS at FF                 +0.2 ps          -5.3 ps (2)
+Pins over 160 ps at SS         126 (759 ps)     95 (192 ps)
+Ports without a buffer         36               0
+Clock transition at TT         177.5 ps (38)    143.2 ps (38)
+Clock transition at SS, own    201.1 ps         170.5 ps
+Core-clock port-register skew  32.7 ps          76.7 ps (2 over)
+Placed cells, taps aside       59,513           58,609
+Cells and macros area          14,461 um2       14,408 um2
+Power on the workload at TT    79.58 mW         79.52 mW
+IR drop VDD                    8.74%            8.74%
+Clock-layer violations, own    487              476
+============================== ================ ================
+
+The port buffers closed, and the worst transitions fell from 759 ps to
+192 ps; what is left is spread over many nets about 30 ps over, after
+routing, which no repair has seen. The x3 clock gates took the worst clock
+transition from 177 to 143 ps at TT, still over 60 ps at the same 38 pins,
+so the gate's drive is not the whole cause there; the branch after the gate
+was not read further. Two new misses came with the changed placement: hold
+at FF on two scan inputs of heap level 3 by 5.3 ps, and a core-clock skew
+of 76.7 ps at SS at two port registers (u_heap.g_flop_level[3] entries)
+against 58.8 ps. In the own checks, the shift simulation of the routed
+netlist stopped at first on a compile error, because the scan bench had a
+model of ICGx1 only; with an ICGx3 model added it passes on all 16 chains
+and still fails on the broken chain. Clock layers (476 violations), placed
+cells and clock transition fail as in r11. Excerpts: runs/r12.
 
 Not changed in r12, and read from the r10 sign-off's voltage file of VDD
 (the worst cell supply in each square of 12 um): the static drop runs from

@@ -2,16 +2,16 @@ name,figure,value
 wfq,bench_cycles,12484
 wfq,bench_egress_mmsg_s,425.17
 wfq,bench_latency_edges,8
-wfq,cell_area_um2,8666.75
+wfq,cell_area_um2,8613.53
 wfq,core_area_um2,22841
 wfq,die_area_um2,23512
 wfq,excepted_endpoints,2686
 wfq,exceptions,7
-wfq,hold_slack_ns,0.000227
+wfq,hold_slack_ns,-0.005292
 wfq,max_delays_ns,11.176
 wfq,period_ns,1.176
-wfq,power_mw,79.5785
-wfq,setup_slack_ns,-0.045051
+wfq,power_mw,79.5211
+wfq,setup_slack_ns,-0.036812
 wfq,synth_cells,50325
 wfq,timed_endpoints,41888
-wfq,wire_length_um,462747
+wfq,wire_length_um,460548

@@ -7,55 +7,56 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, run r11, filler hidden](doc/images/route.png)
+![Routed layout of wfq, run r12, filler hidden](doc/images/route.png)
 
-The design is not signed off. The RTL is frozen at commit c9f7852. Run r11
-is `SIGNOFF_ARGS=--record make signoff` on a clean checkout of commit
-07a9979: the flow to a routed database with no detailed-routing violation,
-filler, DEF, netlist and GDS, then `signoff run signoff/wfq.toml` in both
-modes at every corner and the project's own checks. It ended SIGNOFF FAIL,
-failing only on the pending row of the record, which the run itself resolved
-by writing runs/signoff.csv; that row is gone. Open: setup at SS, data and
-clock transitions, port buffers and static IR drop. The misses stand in
-[signoff/pending](signoff/pending) and in the table below. The repair stage
-on the routed database is off (`eco_repair 0`), since its incremental
-routing left changed nets unrouted; the stage passes the routed database
-through.
+The design is not signed off. The RTL is frozen at commit c9f7852. Runs r11
+and r12 are each `SIGNOFF_ARGS=--record make signoff` on a clean checkout:
+the flow to a routed database with no detailed-routing violation, filler,
+DEF, netlist and GDS, then `signoff run signoff/wfq.toml` in both modes at
+every corner and the project's own checks. r11 ran the flow of commit 07a9979
+and reproduced run r10; r12 ran commit b762d31, which adds a buffer at every
+port, repairs transitions with `test_mode` free and gives the clock gates the
+x3 drive. Both ended SIGNOFF FAIL only on the pending row of the record,
+which each run resolved by writing runs/signoff.csv (r12's is committed and
+the row is gone). Open after r12: setup at SS and hold at FF by a few
+picoseconds, data and clock transitions, core-clock skew at two port
+registers and static IR drop; they stand in [signoff/pending](signoff/pending)
+and in the table below. The repair stage on the routed database is off
+(`eco_repair 0`), since its incremental routing left changed nets unrouted;
+the stage passes the routed database through.
 
-Commit b762d31 changes the flow for three of those misses (a buffer at every
-port, transition repair with `test_mode` free, clock gates at x3). Run r12
-is `make signoff` on a clean checkout of that commit. When this text was
-written it had passed the clock tree (setup +0.1 ps at SS) and global
-routing (-20.4 ps at SS, overflow 0, 8 pins over 160 ps in the flow's own
-report there against 37 in r10) and was in detailed routing; none of its
-figures is in the table below, and the changes are not signed off.
+In r12 the shift simulation of the routed netlist first stopped on a compile
+error, since the scan bench had a model of the x1 clock gate only; with the
+x3 model added to the scan bench it passes on all 16 chains of the r12
+netlist.
 
 ## Targets and results
 
-Figures come from run r11 (RTL of commit c9f7852, the flow of commit
-07a9979, `make signoff` on a clean checkout): the sign-off report where the
+Figures come from run r12 (RTL of commit c9f7852, the flow of commit
+b762d31, `make signoff` on a clean checkout): the sign-off report where the
 row says sign-off, the project's own checks where it says own check. The
 runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup -45.1 ps, 204 of 20,851 endpoints, TNS -2,641 ps, in both modes | open | r11 sign-off |
-| Hold at SS, TT and FF | no violation | +0.2 ps (FF), +20.7 ps (SS) | closed | r11 sign-off |
+| Core clock at SS, aged | 1.176 ns | setup -36.8 ps, 158 of 20,851 endpoints, TNS -1,501 ps, in both modes (r11: -45.1 ps) | open | r12 sign-off |
+| Hold at SS, TT and FF | no violation | -5.3 ps at FF on 2 scan inputs; +20.1 ps at SS | open | r12 sign-off |
 | Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
 | Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r11 sign-off |
-| Placed cells | about 47,000 | 59,513 and 3,406 taps; the clock tree and hold buffers add most | open | r11 own check |
-| Outline | 3:2 at 56% | core 185.112 x 123.390 um; 55.81% at the freeze figures, 59.44% once scan has swapped the flops | open | r11 own check |
-| SLVT share | at most 32% | 8.7% | closed | r11 own check |
-| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r11 flow, sign-off |
-| DRC, LVS, antenna | clean | pass | closed | r11 sign-off |
-| Scan | 16 chains of at most 600 flops | 16 chains; 15 core-clock chains of 660 and 661; shift simulation of the routed netlist passes on every chain | open | r11 own check |
-| Data transition | 160 ps | 126 pins over at SS, worst 759 ps | open | r11 sign-off |
-| Clock transition | 90 ps at SS, 60 ps at TT | 201.1 ps at SS (25 register and macro pins over), 177.5 ps at TT (38 pins over) | open | r11 own check, sign-off |
-| Port buffers | a buffer at every port | 36 ports meet logic directly | open | r11 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 487 violations: 216 of the 361 trunk nets have wire or vias on M2 to M4 beyond the 0.384 um window at their pins, 241 um of wire in all | open | r11 own check |
-| Static IR drop | 2% per rail | 8.74% (61.1 mV) VDD, 7.51% VSS, at the south-east level-6 macro | open | r11 sign-off |
-| Power | from the workload | 79.58 mW at TT, 63.11 mW of it in the macros | for the record | r11 sign-off |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r12 sign-off |
+| Placed cells | about 47,000 | 58,609 and 3,406 taps; the clock tree and hold buffers add most | open | r12 sign-off |
+| Outline | 3:2 at 56% | core 185.112 x 123.390 um; 55.81% at the freeze figures, 59.44% once scan has swapped the flops | open | r12 own check |
+| SLVT share | at most 32% | 8.8% | closed | r12 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r12 flow, sign-off |
+| DRC, LVS | clean | pass | closed | r12 sign-off |
+| Scan | 16 chains of at most 600 flops | 16 chains; 15 core-clock chains of 660 and 661; shift simulation of the routed netlist passes on every chain | open | r12 own check |
+| Data transition | 160 ps | 95 pins over at SS, worst 192 ps (r11: 126, 759 ps) | open | r12 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 170.5 ps at SS on 26 register and macro pins (r11: 201.1 ps); 143.2 ps at TT on 38 pins (r11: 177.5 ps) | open | r12 own check, sign-off |
+| Port-register skew, core clock | 58.8 ps | 76.7 ps at SS (2 of 1,162 registers), 60.8 ps at TT (1) | open | r12 sign-off |
+| Port buffers | a buffer at every port | pass (r11: 36 ports without) | closed | r12 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 476 violations: 212 of the 356 trunk nets have wire or vias on M2 to M4 beyond the 0.384 um window at their pins, 230 um of wire in all | open | r12 own check |
+| Static IR drop | 2% per rail | 8.74% (61.2 mV) VDD, 7.51% VSS, at the south-east level-6 macro | open | r12 sign-off |
+| Power | from the workload | 79.52 mW at TT, 63.11 mW of it in the macros | for the record | r12 sign-off |
 | Bench, coverage, mutants | pass | pass; 99.4% of lines, 98.7% of branches; 26 of 30 and 16 of 20 mutants | closed | sign-off, run function |
 
 ## RTL freeze
