@@ -13,17 +13,18 @@ The design is not signed off. The RTL is frozen at commit c9f7852. Runs r11
 and r12 are each `SIGNOFF_ARGS=--record make signoff` on a clean checkout:
 the flow to a routed database with no detailed-routing violation, filler,
 DEF, netlist and GDS, then `signoff run signoff/wfq.toml` in both modes at
-every corner and the project's own checks. r11 ran the flow of commit 07a9979
-and reproduced run r10; r12 ran commit b762d31, which adds a buffer at every
-port, repairs transitions with `test_mode` free and gives the clock gates the
-x3 drive. Both ended SIGNOFF FAIL only on the pending row of the record,
-which each run resolved by writing runs/signoff.csv (r12's is committed and
-the row is gone). Open after r12: setup at SS and hold at FF by a few
-picoseconds, data and clock transitions, core-clock skew at two port
-registers and static IR drop; they stand in [signoff/pending](signoff/pending)
-and in the table below. The repair stage on the routed database is off
-(`eco_repair 0`), since its incremental routing left changed nets unrouted;
-the stage passes the routed database through.
+every corner and the project's own checks. r11 ran the flow of commit
+07a9979 and reproduced run r10; r12 ran commit b762d31, which adds a buffer
+at every port, repairs transitions with `test_mode` free and gives the clock
+gates the x3 drive. Both ended SIGNOFF FAIL only on the pending row of the
+record, which each run resolved by writing runs/signoff.csv (r12's is
+committed and the row is gone). Open after r12: setup at SS (-36.8 ps), hold
+at FF (-5.3 ps), data and clock transitions, core-clock skew at two port
+registers and static IR drop; they stand in
+[signoff/pending](signoff/pending) and in the table below. The repair stage
+on the routed database is off (`eco_repair 0`), since its incremental
+routing left changed nets unrouted; the stage passes the routed database
+through.
 
 In r12 the shift simulation of the routed netlist first stopped on a compile
 error, since the scan bench had a model of the x1 clock gate only; with the
