@@ -89,7 +89,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.stamp
 
 # Timing repair on the routed database
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/route.odb flow/lib/eco.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/route.odb flow/lib/eco.tcl flow/wfq/eco.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.stamp
 	@$(FLOW_LOG) "routed repair" $(FLOW_BUILD)/eco.log $(FLOW_OPENROAD) flow/lib/eco.tcl

@@ -1,12 +1,15 @@
 # Timing repair on the routed database
 
 # Extract the routed wires, report timing at each corner, and repair what
-# misses: transitions, setup and hold. Only the cells that the repair adds,
-# resizes or moves leave their place, and only the nets whose pins changed
-# are routed again. A database that meets timing passes through unchanged.
+# misses. Vt swaps come first, since they change no wire. Transitions, setup
+# and hold are then repaired by resizing and buffering: only the cells that
+# this adds, resizes or moves leave their place, and only the nets whose pins
+# changed are routed again. A database that meets timing passes through
+# unchanged.
 
 source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl
+source flow/wfq/eco.tcl
 source flow/lib/kit.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
@@ -63,27 +66,42 @@ eco_reports route
 puts "eco: routed timing"
 puts [read [open [file join $reports route_summary.txt]]]
 
-# Decide whether anything needs repair
-set misses 0
-foreach corner [dict keys $kit_corners] {
-  if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
-    incr misses
+# Count the corners that miss setup or hold, and the electrical violations
+proc eco_misses {} {
+  global kit_corners
+  set misses 0
+  foreach corner [dict keys $kit_corners] {
+    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
+      incr misses
+    }
   }
+  expr {$misses + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
-set electrical [sta::max_slew_violation_count]
-incr electrical [sta::max_capacitance_violation_count]
-if {!$eco_repair} {
-  puts "eco: repair is off (eco_repair 0), the routed database passes through with $misses corner(s) missing timing and $electrical electrical violations"
-  file copy -force [file join $reports route_summary.txt] [file join $reports eco_summary.txt]
-  file copy -force [file join $out route.odb] [file join $out eco.odb.tmp]
+
+proc eco_write {summary} {
+  global out reports
+  if {$summary ne "eco_summary.txt"} {
+    file copy -force [file join $reports $summary] [file join $reports eco_summary.txt]
+  }
+  write_db [file join $out eco.odb.tmp]
   file rename -force [file join $out eco.odb.tmp] [file join $out eco.odb]
+}
+
+if {[eco_misses] == 0} {
+  puts "eco: timing and transitions met on the routed database, nothing to repair"
+  eco_write route_summary.txt
   exit
 }
-if {$misses == 0 && $electrical == 0} {
-  puts "eco: timing and transitions met on the routed database, nothing to repair"
-  file copy -force [file join $reports route_summary.txt] [file join $reports eco_summary.txt]
-  file copy -force [file join $out route.odb] [file join $out eco.odb.tmp]
-  file rename -force [file join $out eco.odb.tmp] [file join $out eco.odb]
+
+# Swap Vt on the paths that miss setup. The Vt flavours of a cell share
+# footprint and pins, so every wire stays as routed.
+repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
+eco_reports vt_swap
+puts "eco: timing after the Vt swaps"
+puts [read [open [file join $reports vt_swap_summary.txt]]]
+if {[eco_misses] == 0} {
+  puts "eco: timing and transitions met after the Vt swaps"
+  eco_write vt_swap_summary.txt
   exit
 }
 
@@ -118,8 +136,8 @@ set_global_routing_layer_adjustment [join $route_signal_layers -] $grt_adjustmen
 tee -file [file join $reports eco_grt_full.rpt] [list global_route -allow_congestion -verbose]
 global_route -start_incremental
 repair_design_all_modes
-repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
 
 # Legalize only the new and resized cells: the rest stay locked in place
@@ -162,35 +180,50 @@ foreach inst [$block getInsts] {
     dict set reroute [$net getName] $net
   }
 }
-# The global router routes again only the nets that it saw change, so each
-# net to route again is reconnected at one pin, which marks it
+# Remove the wires of every net to route again. The global router routes
+# again the nets whose pins moved and keeps the guides of the rest, which
+# detailed routing then follows.
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
 }
 puts "eco: [llength $changed_insts] cells added or resized, [dict size $reroute] nets to route again"
 global_connect
 tee -file [file join $reports eco_grt.rpt] [list global_route -end_incremental -verbose]
-set channel [open [file join $reports eco_grt.rpt]]
-set grt_report [read $channel]
-close $channel
-if {![regexp {rerouting (\d+) nets} $grt_report -> rerouted] || $rerouted < [dict size $reroute]} {
-  error "eco: the global router routed [expr {[info exists rerouted] ? $rerouted : 0}] of [dict size $reroute] nets again"
+
+# Stop on a net to route that has no guides, since detailed routing would
+# leave it open
+proc routed_pins {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
+}
+set unguided {}
+dict for {name net} $reroute {
+  if {[routed_pins $net] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets to route again have no guides, such as [lrange $unguided 0 4]"
 }
 set_routing_layers -signal [join $route_signal_layers -]
 detailed_route -output_drc [file join $reports eco_drt_violations.rpt] -verbose 1
+
+# Stop on any signal net left without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [routed_pins $net] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "eco: [llength $open_nets] signal nets have no wires after detailed routing, such as [lrange $open_nets 0 4]"
+}
 
 # Report the repaired timing from a fresh extraction
 extract_routed [file join $out eco.spef]
 eco_reports eco
 puts "eco: repaired timing"
 puts [read [open [file join $reports eco_summary.txt]]]
-
-write_db [file join $out eco.odb.tmp]
-file rename -force [file join $out eco.odb.tmp] [file join $out eco.odb]
+eco_write eco_summary.txt
