@@ -89,9 +89,12 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.stamp
 
 # Timing repair on the routed database
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/route.odb flow/lib/eco.tcl flow/wfq/eco.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/route.odb flow/lib/eco_open.tcl flow/lib/eco_timing.tcl flow/lib/eco.tcl \
+	  flow/wfq/eco.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.stamp
+	@$(FLOW_LOG) "routed timing" $(FLOW_BUILD)/eco_timing.log $(FLOW_OPENROAD) flow/lib/eco_timing.tcl
+	@cat $(FLOW_BUILD)/reports/route_summary.txt
 	@$(FLOW_LOG) "routed repair" $(FLOW_BUILD)/eco.log $(FLOW_OPENROAD) flow/lib/eco.tcl
 	@cat $(FLOW_BUILD)/reports/eco_summary.txt
 

@@ -1,101 +1,68 @@
 # Timing repair on the routed database
 
-# Extract the routed wires, report timing at each corner, and repair what
-# misses. Vt swaps come first, since they change no wire. Transitions, setup
-# and hold are then repaired by resizing and buffering: only the cells that
-# this adds, resizes or moves leave their place, and only the nets whose pins
-# changed are routed again. A database that meets timing passes through
-# unchanged.
+# Repair what misses on the extracted routed wires. Vt swaps come first,
+# since they change no wire. Transitions, setup and hold are then repaired by
+# resizing and buffering: only the cells that this adds, resizes or moves
+# leave their place, and only the nets whose pins changed are routed again.
+# A database that meets timing passes through unchanged.
 
-source flow/wfq/setup.tcl
-source flow/wfq/backend.tcl
-source flow/wfq/eco.tcl
-source flow/lib/kit.tcl
-set_thread_count $flow_threads
-set out $::env(FLOW_BUILD)
-set reports [file join $out reports]
-file mkdir $reports
-
-read_db [file join $out route.odb]
-source flow/lib/open.tcl
-source flow/lib/timing.tcl
-set block [ord::get_db_block]
-unset_dont_use $cts_hold_cells
-set ::clock_tree_built 1
-read_sdc $design_sdc
-set_propagated_clock [all_clocks]
-source flow/lib/post_place.tcl
-
-# Extract the routed wires. ASAP7 has one set of extraction rules, so both
-# corners read the same parasitics.
-proc extract_routed {spef} {
-  global kit_dir kit_corners
-  extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
-  write_spef $spef
-  foreach corner [dict keys $kit_corners] {
-    read_spef -corner $corner $spef
-  }
-}
-define_process_corner -ext_model_index 0 X
-
-proc eco_summary {file} {
-  global kit_corners
-  set summary [open $file w]
-  foreach corner [dict keys $kit_corners] {
-    puts $summary [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-  close $summary
+source flow/lib/eco_open.tcl
+foreach corner [dict keys $kit_corners] {
+  read_spef -corner $corner [file join $out route.spef]
 }
 
-proc eco_reports {prefix} {
-  global kit_corners reports
-  foreach corner [dict keys $kit_corners] {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-      -fields {slew cap input_pins net fanout} -digits 1 > [file join $reports ${prefix}_setup_$corner.rpt]
-    report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-      -fields {slew cap input_pins net fanout} -digits 1 > [file join $reports ${prefix}_hold_$corner.rpt]
+# Swap Vt along the paths that miss: to SLVT on setup paths at the slow
+# corner, to RVT on hold paths at the fast corner where setup has room. The
+# Vt flavours of a cell share footprint and pins, so every wire stays as
+# routed. The resizer's own Vt move is not used, since on the routed database
+# it crashed in the global router's callback on its first swap.
+proc vt_twin {cell vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [get_name $cell] -> stem from] || $from eq $vt} {
+    return ""
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports ${prefix}_electrical.rpt]
-  eco_summary [file join $reports ${prefix}_summary.txt]
+  lindex [get_lib_cells */$stem$vt] 0
 }
 
-extract_routed [file join $out route.spef]
-eco_reports route
-puts "eco: routed timing"
-puts [read [open [file join $reports route_summary.txt]]]
+proc swap_vt_on_paths {delay scene slack vt setup_room} {
+  global eco_vt_paths
 
-# Count the corners that miss setup or hold, and the electrical violations
-proc eco_misses {} {
-  global kit_corners
-  set misses 0
-  foreach corner [dict keys $kit_corners] {
-    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
-      incr misses
+  # Collect the cells first, since a swap changes the timing graph under the
+  # paths
+  set names [dict create]
+  set swaps {}
+  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $eco_vt_paths \
+                 -slack_max $slack -sort_by_slack] {
+    # Leave the capturing register, whose pin comes first
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $inst liberty_cell] eq "NULL"} break
+      set name [get_full_name $inst]
+      if {![dict exists $names $name] && ($setup_room eq "" || [get_property $pin slack_max] > $setup_room)} {
+        set twin [vt_twin [get_property $inst liberty_cell] $vt]
+        if {$twin ne ""} {
+          dict set names $name 1
+          lappend swaps $inst $twin
+        }
+      }
+      if {[get_property $pin is_register_clock]} break
     }
   }
-  expr {$misses + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
-}
-
-proc eco_write {summary} {
-  global out reports
-  if {$summary ne "eco_summary.txt"} {
-    file copy -force [file join $reports $summary] [file join $reports eco_summary.txt]
+  foreach {inst twin} $swaps {
+    replace_cell $inst $twin
   }
-  write_db [file join $out eco.odb.tmp]
-  file rename -force [file join $out eco.odb.tmp] [file join $out eco.odb]
+
+  # Update the timing before any query of a pin, which until then reaches
+  # stale vertices of the swapped cells and aborts the session
+  sta::worst_slack -corner $scene -max
+  dict size $names
 }
 
-if {[eco_misses] == 0} {
-  puts "eco: timing and transitions met on the routed database, nothing to repair"
-  eco_write route_summary.txt
-  exit
+for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+  set setup_swaps [swap_vt_on_paths max slow $eco_setup_margin SL ""]
+  set hold_swaps [swap_vt_on_paths min fast 0 R $eco_vt_setup_room]
+  puts "eco: Vt pass $pass, $setup_swaps cells to SLVT on setup paths, $hold_swaps to RVT on hold paths"
+  if {$setup_swaps + $hold_swaps == 0} break
 }
-
-# Swap Vt on the paths that miss setup. The Vt flavours of a cell share
-# footprint and pins, so every wire stays as routed.
-repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
 eco_reports vt_swap
 puts "eco: timing after the Vt swaps"
 puts [read [open [file join $reports vt_swap_summary.txt]]]
@@ -207,7 +174,26 @@ if {[llength $unguided] > 0} {
   error "eco: [llength $unguided] nets to route again have no guides, such as [lrange $unguided 0 4]"
 }
 set_routing_layers -signal [join $route_signal_layers -]
-detailed_route -output_drc [file join $reports eco_drt_violations.rpt] -verbose 1
+
+# Route. Detailed routing can stop on a pin without an access point on a net
+# that kept its wires (DRT-1231), so remove that net's wires and route again.
+for {set try 1} {1} {incr try} {
+  set drt_log [file join $reports eco_drt_$try.log]
+  if {![catch {tee -file $drt_log [list detailed_route -output_drc [file join $reports eco_drt_violations.rpt] -verbose 1]}]} {
+    break
+  }
+  set channel [open $drt_log]
+  set text [read $channel]
+  close $channel
+  if {$try >= $eco_route_tries || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+    error "eco: detailed routing failed on try $try, see $drt_log"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: $inst_name/$pin_name has no access point, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Stop on any signal net left without wires
 set open_nets {}
