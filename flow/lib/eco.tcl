@@ -71,6 +71,11 @@ if {[eco_misses] == 0} {
   eco_write vt_swap_summary.txt
   exit
 }
+if {!$eco_reroute} {
+  puts "eco: [eco_misses] misses left after the Vt swaps; resizing and buffering are off (eco_reroute 0)"
+  eco_write vt_swap_summary.txt
+  exit
+}
 
 # Record each cell's master and place and each net's pins, to find what the
 # repair changes

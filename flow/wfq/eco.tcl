@@ -12,3 +12,8 @@ set eco_vt_setup_room 30
 
 # Detailed routing tries, each after a pin without an access point
 set eco_route_tries 4
+
+# Resizing and buffering after the Vt swaps, with incremental routing. Off:
+# on the routed database of the r12 flow, detailed routing left 230
+# violations (131 shorts) on the nets of the 49 new cells after 64 passes.
+set eco_reroute 0
