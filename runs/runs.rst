@@ -25,6 +25,9 @@ r9   c9f7852      detailed route 58,654      -6.9        -18.1      +5.0       0
 r10  c9f7852      final, GDS     62,919      -45.1       -2,641.1   +0.2       0       0          not kept
 r11  c9f7852      sign-off       62,919      -45.1       -2,641.1   +0.2       0       0          14,461
 r12  c9f7852      sign-off       62,015      -36.8       -1,501.0   -5.3       0       0          14,408
+r13  c9f7852      sign-off       62,015      +7.2        0          +1.4       0       0          14,408
+r14  c9f7852      global route   56,436      -0.0        -0.0       -3.0       yes     not run    not kept
+r15  c9f7852      global route   56,436      -382.8      -92,087.2  not read   0       not run    not kept
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -37,6 +40,12 @@ ca08936; r8 started from the placement of r7.
 r11 is ``make signoff`` on a clean checkout of commit 07a9979, with the flow
 of r10 and its figures; r12 is the same on commit b762d31. Their figures,
 area included (cells and macros), are from the sign-off report.
+r13 is ``make signoff`` at commit 6cf9672, whose stages through detailed
+routing are those of r12; its figures are from the sign-off report. r14 and
+r15 ran grid variants on the branch ``grid`` (commits 6bc0251 and 655e8f1)
+and were stopped at global routing; their cells are the clock tree stage's
+count without taps, and their timing is that of the clock tree (r14) or of
+the first global route (r15).
 
 Records
 -------
@@ -50,6 +59,8 @@ Records
 * `r10: first routed layout without violations`_
 * `r11: make signoff from a clean checkout`_
 * `r12: port buffers, transitions under case analysis, clock gates`_
+* `r13: Vt swaps on the routed database`_
+* `r14 and r15: a denser power grid`_
 
 r1: first placement
 ~~~~~~~~~~~~~~~~~~~
@@ -425,3 +436,123 @@ crosses its fourteen M4 supply rails, and the macro's whole current climbs
 that strap of 0.12 um to the M6 straps. The macros draw 63.1 mW of the
 79.6 mW total. The grid needs straps over each macro at a finer pitch and
 more M7 straps than the one pair every 21.6 um; this is open.
+
+r13: Vt swaps on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage on the routed database was off since r10. It now works in
+two openroad sessions. The first extracts the routed wires and reports them;
+the second reads that SPEF afresh and swaps cells along the failing paths by
+``replace_cell``: to SLVT on setup paths at SS, and to RVT on hold paths at FF
+where the cell keeps 30 ps of setup slack. The Vt flavours of an ASAP7 cell
+have the same LEF apart from the Vt layers, so no wire changes. Three tries
+failed on the way, each on the database routed by the r12 flow:
+
+- ``repair_timing -sequence vt_swap`` crashed on its first swap in the global
+  router's callback (``grt::GlobalRouter::addDirtyNet`` under
+  ``dbInst::swapMaster``), since no global route had been run in that session.
+- The same swaps by ``replace_cell`` aborted the session that had extracted
+  and reported the routed timing (signal 11, or an assertion in the timing
+  graph), but not a fresh session that reads the SPEF and swaps first.
+- Resizing and buffering after the swaps added 49 cells and routed 95 nets
+  again. Detailed routing first stopped on a pin without an access point::
+
+     [ERROR DRT-1231] Pin u_heap.g_ram_level\[7\].u_level.write_word\[37\]$_DFF_P_/SE does not have access point
+
+  and, with that net's wires removed, ran again but ended 64 passes later
+  with 230 violations (131 shorts), all on the nets of the new cells. That
+  part is off (``eco_reroute 0``), so only the swaps change the database.
+
+In the flow's own timing on the extracted wires, the swaps (1,115 cells to
+SLVT, 2 to RVT, in one pass; a second pass found nothing) gave:
+
+=============================== ============= =============
+Figure                          routed        after swaps
+=============================== ============= =============
+Setup WNS at SS                 -36.8 ps      +7.2 ps
+Setup TNS at SS                 -1,502 ps     0
+Hold WNS at FF                  -6.4 ps       +0.4 ps
+=============================== ============= =============
+
+Run r13 is ``SIGNOFF_ARGS=--record make signoff`` at commit 6cf9672 in a
+checkout whose build folder already held the stages through detailed
+routing, built there from commit 8bddf21. Those stages have the same inputs
+at both commits, so the stamps kept them, and their reports match r12's
+(detailed routing 27357 5206 4408 141 0, 460,548 um of wire).
+
+The sign-off run took 618 s and ended::
+
+   SIGNOFF FAIL wfq (not signed off): 25 passed; failed: slack; open: ir,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The one failed section is the pending row of setup and hold, which no
+longer fails (``nothing fails under the pending row wfq:slack: remove the
+row``); the row is now removed. Against r12:
+
+============================== ================ ================
+Figure                         r12              r13
+============================== ================ ================
+Setup WNS at SS                -36.8 ps         +7.2 ps
+Setup TNS at SS                -1,501 ps        0
+Hold WNS                       -5.3 ps (FF)     +1.4 ps
+Pins over 160 ps at SS         95 (192 ps)      95 (192 ps)
+Clock transition at TT         143.2 ps (38)    143.2 ps (38)
+Core-clock port-register skew  76.7 ps          76.7 ps
+SLVT share, own                8.8%             10.7%
+Power on the workload at TT    79.52 mW         79.59 mW
+IR drop VDD                    8.74%            8.74%
+Clock-layer violations, own    476              476
+============================== ================ ================
+
+The own checks ran as in r12: the shift simulation of the routed netlist
+passes on all 16 chains and fails on the broken one; the clock-layer check
+(476 violations), placed cells, floorplan utilization after the scan swap
+and clock transition at SS (170.5 ps) fail; SLVT share, pin sides, latency,
+the floorplan check and the four-state check pass. Excerpts: runs/r13.
+
+r14 and r15: a denser power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop of r12 (8.74% on VDD) sits at the macros along the south
+edge. Each macro draws several milliwatts at one spot, and its current
+reaches it through M7 straps every 21.6 um, M8 straps every 21.6 um and, over
+a 6.08 um wide fakeram_32x46, one M5 strap. Grid variants were compared with
+OpenROAD's own drop analysis (``analyze_power_grid``), run by hand on the
+placed database of the r12 flow, with sign-off's sheet and via resistances
+set on the layers, the 45 VDD and 36 VSS feed points of signoff/wfq.toml, and
+the placement's default activity. That script is not committed, and its
+figures only rank the variants: for the r12 grid it read 12.5% on VDD with
+the macros at 7, 4 and 2.5 mW, where sign-off read 8.74%.
+
+========================================================== ======= =======
+Grid (core straps; macro grid)                              VDD     VSS
+========================================================== ======= =======
+r12: M6 5.4 um, M7 and M8 21.6 um; no macro straps          12.50%  10.76%
+M6 0.544 um at 2.7, M7 2.7, M8 5.4, M9 10.8; M5 at 1.08     1.38%   1.90%
+M6 0.544 um at 5.4, M7 5.4, M8 5.4, M9 10.8; M5 at 1.08     2.18%   2.72%
+========================================================== ======= =======
+
+Both variants also give each macro clock pin a BUFx8 of its own beside the
+macro, fed from the net of the nearest leaf buffer. In r12 and r13 each macro
+clock pin (25 fF) shares a leaf net with about 21 registers, and the worst
+clock transition at TT, 143 ps at ``u_tag.g_macro[2].u_table.ce``, is on a
+leaf net that drives two of them. They are on the branch ``grid`` and are not part of
+the main flow:
+
+- r14 (commit 6bc0251, the 2.7 um variant): placement and the clock tree
+  were as in r12 (clock tree: setup -0.0 ps at SS, hold -3.0 ps at FF,
+  56,436 cells), and the twelve macro buffers were placed. Global routing did
+  not converge: after two hours of extra iterations, with the non-default
+  rule dropped from 18 clock nets, it still had overflow, and the run was
+  stopped. The clock trunks route on M5 to M7 only, with double spacing, and
+  the straps left the router 246,237 and 250,187 units of M6 and M7, against
+  381,906 and 408,660 with the r12 grid.
+- r15 (commit 655e8f1, the 5.4 um variant): the first global route ended
+  with no overflow (M6 26%, M7 0.5% used), but setup at SS read -382.8 ps on
+  the global routes, against -150.3 ps in r12, and the repair there stopped
+  on a router error::
+
+     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (220, 112) usage=65535 limit=3400
+
+The grid and the macro clock buffers are open; the timing loss of r15 was
+not read further.

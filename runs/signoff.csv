@@ -7,11 +7,11 @@ wfq,core_area_um2,22841
 wfq,die_area_um2,23512
 wfq,excepted_endpoints,2686
 wfq,exceptions,7
-wfq,hold_slack_ns,-0.005292
+wfq,hold_slack_ns,0.001378
 wfq,max_delays_ns,11.176
 wfq,period_ns,1.176
-wfq,power_mw,79.5211
-wfq,setup_slack_ns,-0.036812
+wfq,power_mw,79.5865
+wfq,setup_slack_ns,0.007235
 wfq,synth_cells,50325
 wfq,timed_endpoints,41888
 wfq,wire_length_um,460548
