@@ -22,9 +22,3 @@ set grt_adjustment 0.25
 
 # Filler
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# Repair on the routed database. Off: in run r10 the repair's incremental
-# routing left changed nets without routes (the global router routed 315 of
-# 767 nets again and detailed routing crashed on the broken nets), so the
-# stage reports the routed timing and passes the database through unchanged.
-set eco_repair 0

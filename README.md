@@ -24,7 +24,10 @@ routing left 230 violations on the new cells' nets. r13 ended SIGNOFF FAIL
 only on the pending row of setup and hold, which no longer fails and is now
 removed. Open after r13: data and clock transitions, core-clock skew at two
 port registers and static IR drop; they stand in
-[signoff/pending](signoff/pending) and in the table below. A denser power
+[signoff/pending](signoff/pending) and in the table below. The commit after
+r13's records removes the `eco_repair` setting, which nothing read any
+more, from flow/wfq/backend.tcl; a rebuild therefore starts again from the
+clock tree, with no other input changed, and was not run. A denser power
 grid and a clock buffer for each macro are on the branch `grid` and not in
 this flow: the first try overflowed global routing and the second lost
 setup there (runs r14 and r15).
