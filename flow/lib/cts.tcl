@@ -53,8 +53,11 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Hang each macro on the nearest leaf buffer of the branch built from its
-# own clock net, so that no clock gate comes between
+# Give each macro a leaf buffer of its own beside its clock pin, driven from
+# the net that feeds the nearest leaf buffer of the branch built from the
+# macro's own clock net, so that no clock gate comes between. A macro clock
+# pin loads 25 fF, and in run r12 the registers that shared a leaf net with
+# one saw clock transitions of up to 143 ps at TT.
 lassign [clock_nets $cts_clock_ports] trunk_nets leaf_nets
 set leaf_drivers [dict create]
 foreach net $leaf_nets {
@@ -62,6 +65,10 @@ foreach net $leaf_nets {
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
   dict lappend leaf_drivers [[clock_source_net $net] getName] $driver
 }
+set macro_buffer [[ord::get_db] findMaster $cts_macro_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($floorplan_row_halo * $dbu)}]
+set index 0
 foreach {iterm source} $macro_clocks {
   if {![dict exists $leaf_drivers $source]} {
     error "cts: no leaf buffer on the tree of $source for [[$iterm getInst] getName]"
@@ -79,10 +86,29 @@ foreach {iterm source} $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [$best getNet]
-  puts [format "cts: %s on %s, %.1f um away" [[$iterm getInst] getName] [[$best getNet] getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set feed [[[$best getInst] findITerm A] getNet]
+
+  # Place the buffer outside the halo on the pin's side of the macro
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set buffer_x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on clkbuf_macro_%d, fed from %s, %.1f um from its leaf buffer" [$macro getName] $index \
+    [$feed getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }
+global_connect
 
 # Stitch the chains again in the order of the leaf clock buffers
 set scan_order clock

@@ -88,7 +88,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
 # underestimates, and route again what the repair changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_all_modes
+repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
