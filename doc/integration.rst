@@ -78,14 +78,14 @@ Power
 -----
 
 The block's power pins are its M9 straps, which run north to south on a
-21.6 um pitch, VDD and VSS in pairs. The top-level bump grid must feed them.
+10.8 um pitch, VDD and VSS in pairs. The top-level bump grid must feed them.
 The block's IR budget is 2% of the supply on each rail, and the top level's
 own drop adds to it, so the top's share must leave room for the block's.
 
 The static drop analysis of the block assumes 16 um bump pads in three rows,
 42 um apart (at y = 21, 63 and 105 um from the die's south edge). In each row
-a VDD pad sits over every other VDD strap (x = 9.68, 52.88, 96.08, 139.28 and
-182.48 um) and a VSS pad over every other VSS strap (x = 28.08, 71.28, 114.48
+a VDD pad sits over every fourth VDD strap (x = 9.68, 52.88, 96.08, 139.28 and
+182.48 um) and a VSS pad over every fourth VSS strap (x = 28.08, 71.28, 114.48
 and 157.68 um), so each rail has a pad every 43.2 um along a row. Each pad
 feeds its strap at three points 6 um apart. A top level with sparser bumps
 must add its own distribution above the block. The macros are taken at 4 mW

@@ -547,6 +547,11 @@ BUFx2 driver and 10 fF on every port. The crossing between the two clocks has
 ``set_false_path -hold``, and no clock groups. The asynchronous resets are
 bounded the same way into their synchronizers.
 
+The clock tree is built from LVT buffers, and the nets above the leaf buffers
+carry double spacing. Each macro clock pin loads 25 fF, so it gets a BUFx8 of
+its own beside the macro, fed from the same net as the nearest leaf buffer of
+its clock, and the macros are clocked at the registers' level of the tree.
+
 Floorplan
 ---------
 
@@ -589,7 +594,10 @@ Signals and clocks route on M1 to M7. Clock nets above the leaf buffers route
 on M5 to M7 only. Every ASAP7 cell pin is on M1, so the via stack and landing
 pads at each pin of such a net are allowed, and the clock-layer check counts
 any other wire on M1 to M4 or above M7. M8 and M9 carry only power. The grid
-has M1 and M2 rails, M5 and M6 straps that also cross the macros' M4 pins, and
-an M8 and M9 mesh whose M9 straps are the block's power pins. Static IR drop is
+has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, with M5 straps on a
+1.08 um pitch over each macro's M4 pins, M7 straps on a 2.7 um pitch, M8 straps
+on a 5.4 um pitch, and M9 straps on a 10.8 um pitch, which are the block's
+power pins. The macros draw most of the power along the north and south edges,
+so the layers above the signals' busiest ones are dense. Static IR drop is
 at most 2% on each rail at the workload's power, with 4, 2 and 1 mW for each
 256x64, 128x64 and 32x46 macro.

@@ -89,7 +89,7 @@ modes = ["shift"]
 output_ns = [0.0, 2.5]
 
 # Power from the workload run, fed at the chip's bumps: 16 um pads in rows
-# 42 um apart, each pad over one M9 strap and every other strap of a rail
+# 42 um apart, each pad over one M9 strap and every fourth strap of a rail
 # carrying a pad, so each rail has a pad every 43.2 um along a row. The
 # points lie on the strap under each pad.
 [power]
