@@ -55,6 +55,90 @@ proc leaf_key {inst} {
   }
   return [band_key [[$driver getInst] getLocation]]
 }
+# Find each domain's mean clock arrival at its port registers. A chain's last
+# flop drives a scan_out port and so counts as a port register, and in run r13
+# one whose clock arrived 77 ps after that mean broke the port skew limit.
+set arrivals [dict create]
+set port_means [dict create]
+if {$scan_order eq "clock"} {
+  estimate_parasitics -placement
+  set port_registers [dict create]
+  set visited [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [regexp {^(scan_|test_mode)} [$bterm getName]]
+        || [lsearch -exact $cts_clock_ports [$bterm getName]] >= 0} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+
+  # Trace through the logic from each input to the registers it reaches
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $visited f[$inst getName]]} continue
+      dict set visited f[$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master findMTerm CLK] ne "NULL"} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Trace back from each output to the registers that reach it
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $visited b[$inst getName]]} continue
+      dict set visited b[$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master findMTerm CLK] ne "NULL"} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  dict for {domain flops} $domains {
+    set sum 0.0
+    set count 0
+    foreach inst $flops {
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      dict set arrivals [$inst getName] $arrival
+      if {[dict exists $port_registers [$inst getName]]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set port_means $domain [expr {$sum / $count}]
+      puts [format "scan: %s port registers %d, mean clock arrival %.1f ps" $domain $count [expr {$sum / $count}]]
+    }
+  }
+}
+
 set chains {}
 foreach domain [lreverse $order] {
   set keyed {}
@@ -75,16 +159,36 @@ foreach domain [lreverse $order] {
     set members [lrange $flops $first $last]
 
     # Keep a synchronizer's first stage off the chain's end, because its
-    # output would reach the scan port unsynchronized
-    for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
-      set name [[lindex $members $end] getName]
+    # output would reach the scan port unsynchronized. Once the tree is
+    # built, end the chain on the flop whose clock arrives nearest the mean of
+    # the domain's port registers.
+    set end -1
+    set best_distance {}
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      set name [[lindex $members $index] getName]
       set first_stage 0
       foreach pattern $scan_first_stages {
         if {[string match $pattern $name]} {
           set first_stage 1
         }
       }
-      if {!$first_stage} break
+      if {$first_stage} continue
+      if {![dict exists $port_means $domain]} {
+        set end $index
+        break
+      }
+      set distance [expr {abs([dict get $arrivals $name] - [dict get $port_means $domain])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set end $index
+        set best_distance $distance
+      }
+    }
+    if {$end < 0} {
+      error "scan: every flop of chain [llength $chains] is a synchronizer's first stage"
+    }
+    if {$best_distance ne ""} {
+      puts [format "scan: chain %2d ends on %s, %.1f ps from the mean" [llength $chains] \
+        [[lindex $members $end] getName] $best_distance]
     }
     set members [concat [lrange $members 0 $end-1] [lrange $members $end+1 end] [list [lindex $members $end]]]
     lappend chains [list $domain $members]
