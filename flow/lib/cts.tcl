@@ -67,7 +67,6 @@ foreach net $leaf_nets {
 }
 set macro_buffer [[ord::get_db] findMaster $cts_macro_buffer]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($floorplan_row_halo * $dbu)}]
 set index 0
 foreach {iterm source} $macro_clocks {
   if {![dict exists $leaf_drivers $source]} {
@@ -88,24 +87,22 @@ foreach {iterm source} $macro_clocks {
   }
   set feed [[[$best getInst] findITerm A] getNet]
 
-  # Place the buffer outside the halo on the pin's side of the macro
+  # Place the buffer beside that leaf buffer, so that the trunk net keeps its
+  # shape and the buffer's own net runs to the macro. With the buffer at the
+  # macro, the global router's repair in run r17 stopped on an edge usage of
+  # 65535 (GRT-0228) beside a macro's halo.
   set macro [$iterm getInst]
-  set box [$macro getBBox]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set buffer_x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $halo}]
-  }
-  $buffer setLocation $buffer_x [expr {$y - [$macro_buffer getHeight] / 2}]
+  lassign [[$best getInst] getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {$leaf_x + [[[$best getInst] getMaster] getWidth]}] $leaf_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on clkbuf_macro_%d, fed from %s, %.1f um from its leaf buffer" [$macro getName] $index \
-    [$feed getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "cts: %s on clkbuf_macro_%d beside %s, %.1f um away" [$macro getName] $index \
+    [[$best getInst] getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
 global_connect
