@@ -28,6 +28,9 @@ r12  c9f7852      sign-off       62,015      -36.8       -1,501.0   -5.3       0
 r13  c9f7852      sign-off       62,015      +7.2        0          +1.4       0       0          14,408
 r14  c9f7852      global route   56,436      -0.0        -0.0       -3.0       yes     not run    not kept
 r15  c9f7852      global route   56,436      -382.8      -92,087.2  not read   0       not run    not kept
+r16  c9f7852      sign-off       62,015      +7.2        0          +1.4       0       0          14,408
+r17  c9f7852      global route   56,435      -158.6      -33,455.4  not read   0       not run    not kept
+r18  c9f7852      sign-off       61,836      +5.4        0          +4.4       0       0          14,397
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -45,7 +48,12 @@ routing are those of r12; its figures are from the sign-off report. r14 and
 r15 ran grid variants on the branch ``grid`` (commits 6bc0251 and 655e8f1)
 and were stopped at global routing; their cells are the clock tree stage's
 count without taps, and their timing is that of the clock tree (r14) or of
-the first global route (r15).
+the first global route (r15). r16 is ``make signoff`` on a clean checkout
+of commit e4039a3. r17 ran on a clean checkout of commit 1bc625d and stopped
+in global routing; its cells are the clock tree stage's count without taps,
+and its timing that of the first global route. r18 is ``make signoff`` at
+commit 3d2fb80 in r17's checkout, whose stages through placement have the
+same inputs at both commits; its figures are from the sign-off report.
 
 Records
 -------
@@ -61,6 +69,8 @@ Records
 * `r12: port buffers, transitions under case analysis, clock gates`_
 * `r13: Vt swaps on the routed database`_
 * `r14 and r15: a denser power grid`_
+* `r16: make signoff from a clean checkout of commit e4039a3`_
+* `r17 and r18: grid, macro clock buffers and chain ends`_
 
 r1: first placement
 ~~~~~~~~~~~~~~~~~~~
@@ -554,5 +564,148 @@ the main flow:
 
      [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (220, 112) usage=65535 limit=3400
 
-The grid and the macro clock buffers are open; the timing loss of r15 was
-not read further.
+The timing loss of r15 was read afterwards, on the clock tree database of the
+r12 flow (no macro clock buffers), by a hand-run copy of the global-route
+stage that rebuilds the grid, routes, and reports setup at SS on the global
+routes before any repair (script not committed). The macro clock buffers
+were not the cause. The grid was: the worst path of r15, from a level-8
+heap stage to ``u_heap.early_value[184]``, crosses the south half of the
+core, and with the 0.544 um M6 straps its nets carried two to
+three times the wire capacitance of the same nets with the r12 grid (7.5 fF
+against 20.9 fF on one of them, with the same placement), so the routes
+detoured around the straps.
+
+========================================================== =========== ==========
+Grid (core straps; macro grid)                              WNS (ps)    early_value[184]
+========================================================== =========== ==========
+r12 grid                                                    -273.4      -183.4
+r15: M6 0.544 at 5.4, M7 5.4, M8 5.4, M9 10.8; M5 at 1.08   -429.1      -421.1
+as r15 without the M5 straps over the macros                -448.1      -447.2
+as r15 with the M6 straps of r12 (0.288 at 5.4)             -310.1      -295.7
+as the last, with M7 at 2.7                                 -233.9      -161.9
+========================================================== =========== ==========
+
+r16: make signoff from a clean checkout of commit e4039a3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r16 is ``SIGNOFF_ARGS=--record make signoff`` on a clean checkout of
+commit e4039a3 (FLOW_CPUS 0-7, JOBS 8), the commit that closed r13's records
+and dropped the unused ``eco_repair`` setting. Every stage ran from
+synthesis. Its stage summaries, the detailed route (27357 5206 4408 141 0)
+and the sign-off figures are those of r13, and ``--record`` wrote the same
+runs/signoff.csv, so r13's figures now come from a clean checkout. The run
+took 2 h 26 min. It ended::
+
+   SIGNOFF OPEN wfq (not signed off): 26 passed; open: ir, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, record
+
+The own checks gave the figures of r13: the scan shift simulation and the
+four-state check pass, the clock-layer check (476 violations) and the
+targets (placed cells, floorplan utilization after the scan swap, clock
+transition 170.5 ps at SS) fail.
+
+r17 and r18: grid, macro clock buffers and chain ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes aim at four of r16's open items.
+
+- Static IR drop. The same hand-run drop analysis as for r14 and r15, now
+  with each macro at its sign-off power (6.42, 4.42 and 3.42 mW for the
+  256x64, 128x64 and 32x46 macros, which is Liberty power plus the 4, 2 and
+  1 mW of the specification), ranked grids on the placed database of r13.
+  Every variant's worst point is a level-6 macro in the south-east corner,
+  whose VSS current must travel 25 um east from the nearest VSS pad.
+
+  ========================================================== ======= =======
+  Grid (core straps; macro grid)                              VDD     VSS
+  ========================================================== ======= =======
+  r12 grid (sign-off: 8.74% and 7.51%)                        15.04%  12.98%
+  r15 grid                                                    2.53%   3.14%
+  r15 grid without the M5 straps over the macros              4.41%   5.48%
+  M6 of r12, M7 0.544 at 5.4, M8 5.4, M9 10.8; M5 at 1.08     2.88%   3.51%
+  as the last, with M7 at 2.7                                 2.44%   2.70%
+  ========================================================== ======= =======
+
+  The script reads 1.72 times sign-off's figure on the r12 grid, so the last
+  grid, which also routed best in the table above, should land near 1.4% and
+  1.6%. It is now the flow's grid: M5 and M6 as before, M7 0.544 um straps on
+  a 2.7 um pitch, M8 1.7 um on 5.4 um, M9 1.6 um on 10.8 um, and M5 0.12 um
+  on 1.08 um over every macro.
+- Clock transition at TT. Each macro clock pin gets a BUFx8 of its own.
+- Port-register skew. When the chains are stitched again after the clock
+  tree, each chain now ends on the flop whose clock arrival is nearest the
+  mean of its domain's port registers, found by tracing the logic from the
+  data ports. On the r13 clock tree database every chain then ended within
+  8 ps of the mean, where chain 7 had ended on the register 77 ps late.
+- Data transitions. The repair after global routing aims 20% below the
+  transition and capacitance limits.
+
+r17 (commit 1bc625d, clean checkout, FLOW_CPUS 8-14) placed each macro's
+buffer beside the macro, outside its halo. The clock tree stage ended with
+setup -0.0 ps at SS and hold -3.0 ps at FF, 56,435 cells. Global routing had
+no overflow and read -158.6 ps before the setup repair (-150.3 ps in r16),
+but the repair stopped on the router's own error, as r15 had::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (91, 8) usage=65535 limit=3300
+
+The same copy of the stage, run on to the end of the setup repair, separated
+the causes: the grid alone (r12's clock tree) and the buffers alone (r17's
+clock tree, without the M5 straps over the macros) both ran through, to
++0.026 ps and +0.008 ps on the global routes. Only both together failed,
+where the trunk net that fed each buffer ran into the macro's halo, under the
+fine M5 straps; the fault inside the router was not isolated. With the r17
+clock tree and grid, but each buffer moved beside the leaf buffer whose input
+net feeds it, the repair ran through as well (+0.014 ps). That is commit
+3d2fb80: the trunk keeps its shape, and the buffer's own net runs to the
+macro.
+
+Run r18 is ``SIGNOFF_ARGS=--record make signoff`` at commit 3d2fb80
+(FLOW_CPUS 8-13, JOBS 6), in the checkout of r17, whose synthesis,
+floorplan and placement have the same inputs at both commits and were kept.
+The clock tree and every later stage ran. The twelve macro buffers landed
+beside their leaf buffers, 3.6 to 25.6 um from the macro pins. Global
+routing had no overflow; detailed routing took five passes (26522 5102
+4438 117 0, 455,889 um of wire). The repair stage swapped 1,211 cells to
+SLVT along the paths that missed on the extracted wires (setup at SS -32.5 ps
+before, +5.4 ps after). The sign-off run took 1,183 s and ended::
+
+   SIGNOFF OPEN wfq (not signed off): 26 passed; open: ir, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, record
+
+============================== ================ ================
+Figure                         r16              r18
+============================== ================ ================
+Setup WNS at SS                +7.2 ps          +5.4 ps
+Hold WNS                       +1.4 ps (FF)     +4.4 ps (FF)
+Pins over 160 ps at SS         95 (192 ps)      3 (162.1 ps)
+Pins over 160 ps at TT, FF     33, 34           0, 0
+Clock transition at TT         143.2 ps (38)    passes
+Core-clock port-register skew  76.7 ps (2)      62.0 ps (1)
+IR drop VDD                    8.74%            1.46%
+IR drop VSS                    7.51%            2.13%
+Placed cells without taps      58,609           58,430
+SLVT share, own                10.7%            10.8%
+Power on the workload at TT    79.59 mW         79.53 mW
+Clock transition at SS, own    170.5 ps (26)    61.9 ps at the registers and macros; 95.9 ps at ``clkbuf_0_clk/A``
+Clock-layer violations, own    476              479
+============================== ================ ================
+
+The VDD drop now peaks at the level-6 macro at 1.46%, where the hand-run
+analysis had put it near 1.4%. The VSS drop peaks elsewhere, at 2.13% under
+a hold buffer at (68.07, 80.46) um, 2 um south of the meeting point of the
+second and third session table macros, between the pad rows at 63 and
+105 um. The port-register skew miss moved: the chain ends are now within
+8 ps of the mean, but the first flop of chain 8,
+``u_heap.g_flop_level[3].u_level.entries[262]``, is a port register too,
+because ``scan_in[8]`` drives its SI pin, and its clock arrives at 489.2 ps
+against a mean of 427.3 ps. The commit after r18's records also starts each
+chain on the flop nearest the mean; it was tried only by stitching the
+chains again on r18's clock tree database, not in a run of the flow.
+
+The own checks: the scan shift simulation of the routed netlist passes on
+all 16 chains and fails on the broken one; the four-state check, pin sides,
+SLVT share, latency and the floorplan check pass; placed cells, floorplan
+utilization after the scan swap (59.44%), the clock transition at SS (one
+pin, the input of ``clkbuf_0_clk``, at 95.9 ps) and the clock-layer check
+(479 violations) fail. Excerpts: runs/r18, and the routed picture in
+doc/images/route.png.

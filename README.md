@@ -7,59 +7,56 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, run r13, filler hidden](doc/images/route.png)
+![Routed layout of wfq, run r18, filler hidden](doc/images/route.png)
 
-The design is not signed off. The RTL is frozen at commit c9f7852. Run r13
-is `SIGNOFF_ARGS=--record make signoff` at commit 6cf9672: the flow to a
-routed database with no detailed-routing violation, the repair stage on the
-routed database, filler, DEF, netlist and GDS, then `signoff run
-signoff/wfq.toml` in both modes at every corner and the project's own
-checks. Its build folder already held the stages through detailed routing,
-built from commit 8bddf21 with the same inputs (the flow of run r12, itself
-`make signoff` on a clean checkout of commit b762d31). The repair stage now
-swaps Vt along the failing paths, which changes no wire, and closed setup
-and hold at sign-off: setup +7.2 ps at SS, hold +1.4 ps. Its resizing and
-buffering with incremental routing is off (`eco_reroute 0`), since detailed
-routing left 230 violations on the new cells' nets. r13 ended SIGNOFF FAIL
-only on the pending row of setup and hold, which no longer fails and is now
-removed. Open after r13: data and clock transitions, core-clock skew at two
-port registers and static IR drop; they stand in
-[signoff/pending](signoff/pending) and in the table below. The commit after
-r13's records removes the `eco_repair` setting, which nothing read any
-more, from flow/wfq/backend.tcl; a rebuild therefore starts again from the
-clock tree, with no other input changed, and was not run. A denser power
-grid and a clock buffer for each macro are on the branch `grid` and not in
-this flow: the first try overflowed global routing and the second lost
-setup there (runs r14 and r15).
+The design is not signed off. The RTL is frozen at commit c9f7852. Run r18
+is `SIGNOFF_ARGS=--record make signoff` at commit 3d2fb80: the flow to a
+routed database with no detailed-routing violation, Vt swaps along the
+failing paths on the routed database, filler, DEF, netlist and GDS, then
+`signoff run signoff/wfq.toml` in both modes at every corner and the
+project's own checks. It ran in the checkout of run r17, a clean checkout of
+commit 1bc625d, whose synthesis, floorplan and placement have the same inputs
+at both commits. Sign-off reads SIGNOFF OPEN: setup and hold close
+(+5.4 ps, +4.4 ps), and three sections stay open on small misses that stand
+in [signoff/pending](signoff/pending): 3 pins at SS up to 162.1 ps against
+160 ps, static drop on VSS 2.13% against 2%, and the core-clock skew at one
+port register, 62.0 ps against 58.8 ps. Run r16, `make signoff` on a clean
+checkout of commit e4039a3, the flow before these changes, reproduced the
+figures of r13 exactly.
+
+The commit after r18's records changes the scan stitch, so that each chain
+also starts on the flop nearest the port registers' mean clock arrival (the
+port-register miss of r18 is the first flop of chain 8). That changes the
+placement stage's inputs, so a rebuild runs from placement. It was tried by
+stitching the chains again on r18's clock tree database, but it has not run
+through the flow, and the figures below are r18's.
 
 ## Targets and results
 
-Figures come from run r13 (RTL of commit c9f7852, `make signoff` at commit
-6cf9672, with the stages through detailed routing of the r12 flow): the
-sign-off report where the row says sign-off, the project's own checks where
-it says own check. The
-runs are in [runs/runs.rst](runs/runs.rst).
+Figures come from run r18 (RTL of commit c9f7852, `make signoff` at commit
+3d2fb80): the sign-off report where the row says sign-off, the project's own
+checks where it says own check. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup +7.2 ps, the worse of both modes, after Vt swaps on the routed database (r12: -36.8 ps, TNS -1,501 ps) | closed | r13 sign-off |
-| Hold at SS, TT and FF | no violation | +1.4 ps, the worst of all corners (r12: -5.3 ps at FF) | closed | r13 sign-off |
+| Core clock at SS, aged | 1.176 ns | setup +5.4 ps, the worse of both modes, after Vt swaps on the routed database (before them -32.5 ps) | closed | r18 sign-off |
+| Hold at SS, TT and FF | no violation | +4.4 ps, the worst of all corners (r16: +1.4 ps) | closed | r18 sign-off |
 | Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
 | Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r13 sign-off |
-| Placed cells | about 47,000 | 58,609 and 3,406 taps; the clock tree and hold buffers add most | open | r13 sign-off |
-| Outline | 3:2 at 56% | core 185.112 x 123.390 um; 55.81% at the freeze figures, 59.44% once scan has swapped the flops | open | r13 own check |
-| SLVT share | at most 32% | 10.7% (r12: 8.8%, before the Vt swaps) | closed | r13 own check |
-| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r13 flow, sign-off |
-| DRC, LVS | clean | pass | closed | r13 sign-off |
-| Scan | 16 chains of at most 600 flops | 16 chains; 15 core-clock chains of 660 and 661; shift simulation of the routed netlist passes on every chain | open | r13 own check |
-| Data transition | 160 ps | 95 pins over at SS, worst 192 ps (r11: 126, 759 ps) | open | r13 sign-off |
-| Clock transition | 90 ps at SS, 60 ps at TT | 170.5 ps at SS on 26 register and macro pins (r11: 201.1 ps); 143.2 ps at TT on 38 pins (r11: 177.5 ps), on leaf nets that also drive macro clock pins | open | r13 own check, sign-off |
-| Port-register skew, core clock | 58.8 ps | 76.7 ps at SS (2 of 1,162 registers), 60.8 ps at TT (1) | open | r13 sign-off |
-| Port buffers | a buffer at every port | pass (r11: 36 ports without) | closed | r13 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 476 violations: 212 of the 356 trunk nets have wire or vias on M2 to M4 beyond the 0.384 um window at their pins, 230 um of wire in all | open | r12 and r13 own check |
-| Static IR drop | 2% per rail | 8.74% (61.2 mV) VDD, 7.51% VSS, at the south-east level-6 macro | open | r13 sign-off |
-| Power | from the workload | 79.59 mW at TT (r12: 79.52 mW, 63.11 mW of it in the macros) | for the record | r13 sign-off |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r18 sign-off |
+| Placed cells | about 47,000 | 58,430 and 3,406 taps; the clock tree and hold buffers add most | open | r18 sign-off |
+| Outline | 3:2 at 56% | core 185.112 x 123.390 um; 55.81% at the freeze figures, 59.44% once scan has swapped the flops | open | r18 own check |
+| SLVT share | at most 32% | 10.8% | closed | r18 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r18 flow, sign-off |
+| DRC, LVS | clean | pass | closed | r18 sign-off |
+| Scan | 16 chains of at most 600 flops | 16 chains; 15 core-clock chains of 660 and 661; shift simulation of the routed netlist passes on every chain | open | r18 own check |
+| Data transition | 160 ps | 3 pins over at SS, worst 162.1 ps; none at TT and FF (r16: 95 pins, 192 ps) | open | r18 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 61.9 ps at SS at the register and macro pins, 95.9 ps at one pin, the input of `clkbuf_0_clk` (r16: 170.5 ps); TT passes (r16: 143.2 ps on 38 pins) | open | r18 own check, sign-off |
+| Port-register skew, core clock | 58.8 ps | 62.0 ps at SS at one of 1,159 registers, the first flop of scan chain 8 (r16: 76.7 ps, 2 registers); TT and FF pass | open | r18 sign-off |
+| Port buffers | a buffer at every port | pass | closed | r18 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 479 violations: wire or vias on M2 to M4 beyond the 0.384 um window at the pins of the trunk nets | open | r18 own check |
+| Static IR drop | 2% per rail | VDD 1.46% at a level-6 macro; VSS 2.13% under a hold buffer south of the session table macros (r16: 8.74% and 7.51%) | open | r18 sign-off |
+| Power | from the workload | 79.53 mW at TT, 63.11 mW of it in the macros | for the record | r18 sign-off |
 | Bench, coverage, mutants | pass | pass; 99.4% of lines, 98.7% of branches; 26 of 30 and 16 of 20 mutants | closed | sign-off, run function |
 
 ## RTL freeze
@@ -88,6 +85,15 @@ on, an RTL change needs a reason from a report, a review or a failing test.
   the 12-edge bound.
 - The heap's unit bench reads internal signals of the heap to align its
   operations.
+- The grid was chosen with a drop analysis in OpenROAD that was run by hand
+  and is not committed; only sign-off's figures of run r18 stand for the
+  grid. Where the fine M5 straps over a macro only partly overlap one of its
+  M4 supply pins, the grid builder places no via there (311 warnings
+  PDN-0110 in the floorplan stage), and sign-off's grid check passes.
+- The global router's repair stopped on an edge usage of 65535 (GRT-0228)
+  with the macro clock buffers beside the macros and the fine M5 straps
+  over them. Placing each buffer beside its leaf buffer avoids it, but the
+  fault inside the router was not isolated.
 
 ## What you need
 
