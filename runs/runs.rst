@@ -31,6 +31,7 @@ r15  c9f7852      global route   56,436      -382.8      -92,087.2  not read   0
 r16  c9f7852      sign-off       62,015      +7.2        0          +1.4       0       0          14,408
 r17  c9f7852      global route   56,435      -158.6      -33,455.4  not read   0       not run    not kept
 r18  c9f7852      sign-off       61,836      +5.4        0          +4.4       0       0          14,397
+r19  c9f7852      global route   56,624      -164.8      -35,688.2  not read   0       not run    not kept
 ==== ============ ============== =========== =========== ========== ========== ======= ========== ============
 
 Cells are placed standard cells, taps included. Area is cells and macros.
@@ -54,6 +55,8 @@ in global routing; its cells are the clock tree stage's count without taps,
 and its timing that of the first global route. r18 is ``make signoff`` at
 commit 3d2fb80 in r17's checkout, whose stages through placement have the
 same inputs at both commits; its figures are from the sign-off report.
+r19 ran ``make flow-grt`` at commit 7b01f74 and stopped in global routing;
+its cells and timing are counted as for r17.
 
 Records
 -------
@@ -698,9 +701,7 @@ second and third session table macros, between the pad rows at 63 and
 8 ps of the mean, but the first flop of chain 8,
 ``u_heap.g_flop_level[3].u_level.entries[262]``, is a port register too,
 because ``scan_in[8]`` drives its SI pin, and its clock arrives at 489.2 ps
-against a mean of 427.3 ps. The commit after r18's records also starts each
-chain on the flop nearest the mean; it was tried only by stitching the
-chains again on r18's clock tree database, not in a run of the flow.
+against a mean of 427.3 ps.
 
 The own checks: the scan shift simulation of the routed netlist passes on
 all 16 chains and fails on the broken one; the four-state check, pin sides,
@@ -709,3 +710,20 @@ utilization after the scan swap (59.44%), the clock transition at SS (one
 pin, the input of ``clkbuf_0_clk``, at 95.9 ps) and the clock-layer check
 (479 violations) fail. Excerpts: runs/r18, and the routed picture in
 doc/images/route.png.
+
+Run r19 (``make flow-grt`` at commit 7b01f74, FLOW_CPUS 8-14, in a fresh
+checkout holding r18's synthesis and floorplan) also started each chain on
+the flop nearest the port registers' mean, to close that last skew miss.
+Stitched again on r18's clock tree database, every chain had started within
+21 ps of the mean; in the run, placement repeated r18's figures, and after
+the clock tree (56,624 cells, setup +0.5 ps at SS, hold +2.5 ps at FF) every
+chain started and ended within 11 ps of the mean. The first global route had
+no overflow, but the setup repair after it (from -164.8 ps) stopped on the
+router's error of r17 at another gcell::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (258, 23) usage=65535 limit=3300
+
+So moving the macro buffers had not removed the fault, only moved it away
+from r18's netlist. The chain-start change is reverted (commit a2cff2f), and
+the flow is again r18's. The router fault stays open: with this grid and the
+macro buffers, a change ahead of global routing can stop the flow there.

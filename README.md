@@ -24,12 +24,13 @@ port register, 62.0 ps against 58.8 ps. Run r16, `make signoff` on a clean
 checkout of commit e4039a3, the flow before these changes, reproduced the
 figures of r13 exactly.
 
-The commit after r18's records changes the scan stitch, so that each chain
-also starts on the flop nearest the port registers' mean clock arrival (the
-port-register miss of r18 is the first flop of chain 8). That changes the
-placement stage's inputs, so a rebuild runs from placement. It was tried by
-stitching the chains again on r18's clock tree database, but it has not run
-through the flow, and the figures below are r18's.
+Run r19 tried to close the port-register miss as well, by starting each
+chain on the flop nearest the port registers' mean clock arrival (the miss
+of r18 is the first flop of chain 8, whose SI pin `scan_in[8]` drives). Its
+clock tree was built, but the setup repair after global routing stopped on
+the router's own error (GRT-0228), as run r17 had at another gcell, so that
+change is reverted and the flow is again the one of r18. The figures below
+are r18's.
 
 ## Targets and results
 
@@ -90,10 +91,13 @@ on, an RTL change needs a reason from a report, a review or a failing test.
   grid. Where the fine M5 straps over a macro only partly overlap one of its
   M4 supply pins, the grid builder places no via there (311 warnings
   PDN-0110 in the floorplan stage), and sign-off's grid check passes.
-- The global router's repair stopped on an edge usage of 65535 (GRT-0228)
-  with the macro clock buffers beside the macros and the fine M5 straps
-  over them. Placing each buffer beside its leaf buffer avoids it, but the
-  fault inside the router was not isolated.
+- With the fine M5 straps over the macros and a buffer on each macro clock
+  pin, the setup repair after global routing can stop on an edge usage of
+  65535 (GRT-0228), a fault inside the router that was not isolated. Run
+  r17 met it with the buffers beside the macros and run r19 with the buffers
+  beside their leaf buffers and a new chain order; the flow of r18 runs
+  through. A small change before global routing can therefore stop the flow
+  there.
 
 ## What you need
 
