@@ -562,6 +562,13 @@ SS. Each macro clock pin loads 25 fF, so it gets a BUFx8 of its own, placed
 beside the nearest leaf buffer of its clock and fed from that buffer's net,
 and the macros are clocked at the registers' level of the tree.
 
+Each clock gate is an ICGx3 and drives the leaf buffers of its own group
+directly. The tree builder puts a root buffer beside each gate, and the
+detailed router joined most of these two-pin nets, whose pins stand about
+1 um apart, on M2 to M4, so the flow takes that buffer out after the tree is
+built. The gated registers then clock about one buffer earlier than the
+others, which the hold repair covers.
+
 Floorplan
 ---------
 

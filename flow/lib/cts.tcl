@@ -54,6 +54,39 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Take out the buffer that the tree builder puts between each clock gate and
+# the tree below it, so that the gate drives that tree's buffers itself. The
+# gate and that buffer stand side by side, and in run r20 the detailed router
+# joined 91 of these 127 two-pin nets on M2 to M4, outside the trunk layers.
+# The gate's ICGx3 drive carries the two or three leaf buffers below it.
+if {!$cts_gate_root_buffer} {
+  set unbuffered 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$buffer getName]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+    set tree [[$buffer findITerm Y] getNet]
+    foreach iterm [$tree getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $tree
+    incr unbuffered
+  }
+  puts "cts: $unbuffered clock gates drive their trees without a root buffer"
+}
+
 # Give each macro a leaf buffer of its own beside its clock pin, driven from
 # the net that feeds the nearest leaf buffer of the branch built from the
 # macro's own clock net, so that no clock gate comes between. A macro clock

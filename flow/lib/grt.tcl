@@ -134,6 +134,12 @@ repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margi
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
+
+# Repair transitions once more, since the timing repairs undo some of it: in
+# run r20 the transition repair left no violation, and after the setup repair
+# (39 buffers removed, 104 inserted) and the hold buffers 22 pins read up to
+# 197 ps on the same global routes. The routed wires then gave 191 ps.
+repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

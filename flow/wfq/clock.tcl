@@ -14,8 +14,10 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
-# Clock gates, all sized up to one drive
+# Clock gates, all sized up to one drive. Each gate drives the buffers of its
+# tree itself, without the root buffer that the tree builder puts beside it.
 set cts_clock_gate ICGx3_ASAP7_75t_L
+set cts_gate_root_buffer 0
 
 # Macros: each clock pin gets its own leaf buffer, hung on the register tree
 set cts_macro_clock_pin clk

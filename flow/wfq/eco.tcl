@@ -16,4 +16,8 @@ set eco_route_tries 4
 # Resizing and buffering after the Vt swaps, with incremental routing. Off:
 # on the routed database of the r12 flow, detailed routing left 230
 # violations (131 shorts) on the nets of the 49 new cells after 64 passes.
+# On run r20's routed database it added 46 buffers and 22 hold buffers,
+# stopped twice on a pin without an access point (DRT-1231) on nets that it
+# had not changed, and left 504 violations (245 shorts) after 64 passes.
+# Transitions are repaired after global routing instead.
 set eco_reroute 0
