@@ -63,6 +63,68 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   puts "eco: Vt pass $pass, $setup_swaps cells to SLVT on setup paths, $hold_swaps to RVT on hold paths"
   if {$setup_swaps + $hold_swaps == 0} break
 }
+
+# Swap the driver of each pin over its transition limit to the next faster
+# Vt, which keeps every wire as routed. In run r24 two pins read 160.06 and
+# 160.36 ps after the setup swaps.
+proc faster_vt {cell} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [get_name $cell] -> from]} {
+    return ""
+  }
+  set faster [dict get {R L L SL SL ""} $from]
+  if {$faster eq ""} {
+    return ""
+  }
+  vt_twin $cell $faster
+}
+
+proc slew_violators {} {
+  global reports
+  set file [file join $reports vt_slew_check.rpt]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $channel
+  return $pins
+}
+
+for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+  set swaps {}
+  set names [dict create]
+  foreach name [slew_violators] {
+    # The report prints names as the netlist has them, and a bracket is a
+    # pattern character to get_pins
+    set pattern $name
+    if {[string first "\\\[" $name] < 0} {
+      set pattern [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    }
+    set pin [get_pins -quiet $pattern]
+    if {$pin eq ""} {
+      error "eco: the transition report names $name, which matches no pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$driver instance]
+      set cell [get_property $inst liberty_cell]
+      if {$cell eq "NULL" || [dict exists $names [get_full_name $inst]]} continue
+      set twin [faster_vt $cell]
+      if {$twin ne ""} {
+        dict set names [get_full_name $inst] 1
+        lappend swaps $inst $twin
+      }
+    }
+  }
+  foreach {inst twin} $swaps {
+    replace_cell $inst $twin
+  }
+  sta::worst_slack -corner slow -max
+  puts "eco: transition pass $pass, [dict size $names] drivers to a faster Vt"
+  if {[dict size $names] == 0} break
+}
 eco_reports vt_swap
 puts "eco: timing after the Vt swaps"
 puts [read [open [file join $reports vt_swap_summary.txt]]]
