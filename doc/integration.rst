@@ -138,23 +138,22 @@ output delay with ``-reference_pin`` on the register whose clock arrives
 nearest the mean of its domain, so the files fit only the netlist they were
 written with.
 
-==================================== ================= ============ ============
-Ports                                Direction         Budget       Clock
-==================================== ================= ============ ============
-``in_valid``, ``in_desc``            in                470 ps       ``core_clk``
-``in_ready``                         out               470 ps       ``core_clk``
-``out_valid``, ``out_handle``,       out               530 ps       ``core_clk``
+==================================== ========= ============================== ==============
+Ports                                Direction Budget                         Clock
+==================================== ========= ============================== ==============
+``in_valid``, ``in_desc``            in        470 ps                         ``core_clk``
+``in_ready``                         out       470 ps                         ``core_clk``
+``out_valid``, ``out_handle``,       out       530 ps                         ``core_clk``
 ``out_tag``
-``out_ready``                        in                640 ps       ``core_clk``
-AHB-Lite inputs                      in                1.0 ns       ``fabric_clk``
-AHB-Lite outputs                     out               1.1 ns       ``fabric_clk``
-``scan_in``, ``scan_out``            in, out           a quarter of both
-                                                       clocks' period
-                                                       (294 ps in func)
-``rst_n``, ``hresetn``               in                0 at their own clock,
-                                                       then at most one core
-                                                       period to the synchronizer
-==================================== ================= ============ ============
+``out_ready``                        in        640 ps                         ``core_clk``
+AHB-Lite inputs                      in        1.0 ns                         ``fabric_clk``
+AHB-Lite outputs                     out       1.1 ns                         ``fabric_clk``
+``scan_in``, ``scan_out``            in, out   a quarter of both clocks'
+                                               period (294 ps in func)
+``rst_n``, ``hresetn``               in        0 at their own clock, then at  their own
+                                               most one core period to the
+                                               synchronizer
+==================================== ========= ============================== ==============
 
 The long-life grade is in both files as derates on top of the 5% sign-off
 derates. The files carry one set of derates for every corner, the worst over

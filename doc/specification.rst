@@ -50,21 +50,21 @@ Data flow
                                            |  +------ V ------ egress -> out_*
    north: AHB-Lite -> CSR (hclk) <-> handshake <-> core registers and counters
 
-========= ======================================== ========================================
-Unit      Modules                                  Storage
-========= ======================================== ========================================
-Ingress   ``wfq_ingress``, ``wfq_skid_fifo``,      8 FIFOs of ``SKID_DEPTH`` x 32 flops
+========= ========================================== ========================================
+Unit      Modules                                    Storage
+========= ========================================== ========================================
+Ingress   ``wfq_ingress``, ``wfq_skid_fifo``,        8 FIFOs of ``SKID_DEPTH`` x 32 flops
           ``wfq_rr_arbiter``
-Tag       ``wfq_tag``                              session table in 4 x fakeram_256x64
-Heap      ``wfq_heap``, ``wfq_heap_flop_level``,   levels 0 to 5 in flops, levels 6 to 9
-          ``wfq_heap_ram_level``                   in 8 macros
-Egress    ``wfq_egress``                           2-entry buffer, virtual time V
-Control   ``wfq_csr``, ``wfq_cdc``,                registers, handshake, counters
+Tag       ``wfq_tag``                                session table in 4 x fakeram_256x64
+Heap      ``wfq_heap``, ``wfq_heap_flop_level``,     levels 0 to 5 in flops, levels 6 to 9
+          ``wfq_heap_ram_level``                     in 8 macros
+Egress    ``wfq_egress``                             2-entry buffer, virtual time V
+Control   ``wfq_csr``, ``wfq_cdc``,                  registers, handshake, counters
           ``wfq_counters``
 Wrappers  ``wfq_sram_256x64``, ``wfq_sram_128x64``,
           ``wfq_sram_32x46``, ``wfq_clock_gate``,
           ``wfq_sync``, ``wfq_reset_sync``
-========= ======================================== ========================================
+========= ========================================== ========================================
 
 Ingress
 ~~~~~~~
@@ -537,13 +537,13 @@ Mode             ``core_clk``     ``fabric_clk``  ``scan_en``  ``test_mode``
 
 The long-life grade adds to the 5% sign-off derates, in every mode:
 
-====== ========== =================== ======== =======
+====== ========== ==================== ======== =======
 Corner Cell late  Clock-path cell late Net late Early
-====== ========== =================== ======== =======
-SS     1.10       1.10                1.05     0.95
-TT     1.05       1.05                1.05     0.95
-FF     1.05       1.08                1.05     0.95
-====== ========== =================== ======== =======
+====== ========== ==================== ======== =======
+SS     1.10       1.10                 1.05     0.95
+TT     1.05       1.05                 1.05     0.95
+FF     1.05       1.08                 1.05     0.95
+====== ========== ==================== ======== =======
 
 The macros have only a typical view, so they carry 10% each way, and 15% late
 at SS. Port budgets count from the mean clock arrival at the registers, with a
@@ -621,6 +621,58 @@ margin, at 55.97% starting utilization. The die must stay between 24,720 and
 synthesized cells without scan and started placement at 59.4%. The clock
 tree, hold buffers and repair add to the cells after placement, so the routed
 block runs at a higher utilization.
+
+Placed cells by origin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements' size of about 47,000 placed cells is not met: the frozen
+RTL synthesizes to 50,325 cells, and the routed block of run r25 holds 58,704
+standard cells without its 3,490 taps. ``make count-cells`` classes each
+placed cell of the final database by where it came from; this is its table
+for run r25.
+
+=============================================== ======= ========
+Origin                                          Cells   Area um2
+=============================================== ======= ========
+Synthesized logic, ingress                      2,945   510.0
+Synthesized logic, tag unit                     4,524   725.9
+Synthesized logic, heap                         31,623  4,722.2
+Synthesized logic, egress                       652     94.9
+Synthesized logic, control                      2,173   300.1
+Synthesized logic, reset synchronizers          6       1.3
+Synthesized logic feeding two or more units     304     23.0
+Scan flop swap, area over the plain flops       0       729.0
+Scan enable buffers                             468     60.3
+Scan link buffers                               422     33.3
+Clock tree buffers                              847     180.9
+Macro clock buffers                             12      2.1
+Hold buffers                                    6,767   493.3
+Port buffers                                    394     40.5
+Clock port repeaters                            2       0.5
+Tie cells                                       120     5.2
+Repair buffers of timing-driven placement       6,925   626.7
+Repair, rebuffering                             98      8.2
+Repair, long wires                              371     50.1
+Repair, load slew                               49      5.2
+Repair, cloned gates                            2       0.2
+Total                                           58,704  8,613.0
+=============================================== ======= ========
+
+Of the 50,325 synthesized cells, 42,227 are still in the database; the flow
+removed 8,098 in its repairs. The hold buffers delay 347 scan links, one scan
+enable, 864 macro inputs, 5,421 other paths and 134 pins of both kinds. The
+macro inputs need about 50 ps of hold at every corner. On run r18's database,
+3,171 of the 4,742 buffers on other paths started at a register output. Since
+the clock gates drive their leaf buffers without a root buffer, the gated
+registers clock about one buffer earlier, and the clock tree stage ends with
+576 more cells than before (57,952 against 57,376 on the same placement). In
+the flow's sessions, which load both corners, the fast corner gets the slow
+corner's clock-path derate (1.10 for 1.08), because OpenSTA's derates have no
+corner; that makes its hold repair slightly pessimistic, by about 2% of the
+clock latency after the common point. A hold repair in a session of the fast
+corner alone would not see the setup paths at SS, so the flow keeps both
+corners in one session, and those buffers stand. Neither padding nor a cut of
+function is used to move the count.
 
 Power and routing
 -----------------

@@ -221,6 +221,7 @@ set rows {
   macro_clock "Macro clock buffers"
   hold        "Hold buffers"
   port        "Port buffers"
+  clock_port  "Clock port repeaters"
   tie         "Tie cells"
   place       "Repair buffers of timing-driven placement"
   rebuffer    "Repair, rebuffering"
@@ -255,6 +256,9 @@ proc added_row {name units} {
   }
   if {[regexp {^(input|output)\d+$|_port_buffer$} $name]} {
     return port
+  }
+  if {[regexp {_port_repeater_\d+$} $name]} {
+    return clock_port
   }
   if {[regexp {^(place|rebuffer|split|wire|load_slew|clone|max_length)\d+$} $name -> prefix]} {
     if {$units eq "scan_enable" || $units eq "scan_link"} {
