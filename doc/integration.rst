@@ -12,7 +12,7 @@ Pins
 ----
 
 Signal pins sit on the core edge of the block, on M4 on the west and east
-edges and on M5 on the north and south edges. The abstract of run r18's
+edges and on M5 on the north and south edges. The abstract of run r25's
 final database reads as follows.
 
 ============ ===== ====== =====================================================
@@ -37,8 +37,8 @@ Supplies
 
 The block's supply pins are its M9 straps, 1.6 um wide, which run north to
 south over the core. VSS and VDD run in pairs 3.2 um apart, and each rail
-repeats on a 10.8 um pitch. In run r18's abstract there are 17 straps of each rail, VDD
-centred from x = 9.68 um and VSS from x = 6.48 um. Below them the grid has
+repeats on a 10.8 um pitch. In run r25's abstract there are 17 VDD straps,
+centred from x = 9.68 um, and 18 VSS straps, from x = 6.48 um. Below them the grid has
 M8 straps on a 5.4 um pitch, M7 on 2.7 um, M5 and M6 on 5.4 um and the M1
 and M2 rails.
 
@@ -54,7 +54,7 @@ distribution above the block.
 The macros were taken at 4 mW for each fakeram_256x64, 2 mW for each
 fakeram7_128x64 and 1 mW for each fakeram_32x46. The block's limit is 2% of
 the supply on each rail, and your own drop adds to it, so the share you keep
-for the top must leave the block its 2%. Run r20's sign-off, as the README
+for the top must leave the block its 2%. Run r25's sign-off, as the README
 gives it, found 1.35% on VDD and 1.31% on VSS, both at the level-6 macros.
 
 Clocks and resets
@@ -246,6 +246,10 @@ as a typical-only view. It then sets the following:
 * the variable ``longlife_clock_trunk_layers``, M5 and M7, which the flow
   reads for the clock tree.
 
+With several corners in one session, OpenSTA applies one set of derates to
+all of them, so the fast corner then gets the slow corner's late factors.
+Load one corner a session where you want figures that equal sign-off's.
+
 The script stops with an error when any value of the grade is looser than the
 kit: an on-chip variation below 5%, a typical-only derate below 10%, a
 negative aging term, a transition limit above the kit's, or trunk layers
@@ -276,14 +280,22 @@ prints one line for each net and layer in violation and ends with
 ``make test-check-clock-layers`` moves one trunk net onto M3, where the check must
 name it.
 
+On wfq's final database of run r25 the check reads 350 violations on 134 of
+230 trunk nets, so the requirement of zero is not met. Most are nets whose
+pins stand within 1 to 2 um, which the detailed router joins on M2 to M4,
+and climbs to M5 that land just beside a pin's window. None of them changes
+the block's timing, which sign-off reads on the routed wires as they are.
+
 Known weaknesses
 ----------------
 
 The README lists the known weaknesses. Those that concern you are these:
 
-* Data transitions break the 160 ps limit on four nets after routing in the
-  latest run, and the clock-layer check fails on short trunk nets that the
-  detailed router joins below M5.
+* The clock-layer check fails on 134 trunk nets that the detailed router
+  joins or lands below M5, and the block places 58,704 cells against about
+  47,000.
+* Hold is met by 1.5 ps at FF. Flat timing at your level can read hold a few
+  ps worse than the block alone.
 * The grid was chosen with a drop analysis that was run by hand and is not
   committed. Where the fine M5 straps over a macro only partly overlap one of
   its M4 supply pins, no via is placed.
@@ -303,29 +315,33 @@ both timing models, places the SS model in a top of its own and times its
 ports. The KLayout session reads ``wfq.gds``. ``make test-read-back-views``
 cuts ``wfq_SS.lib`` short, where the read-back must stop.
 
-The views were built from run r18's final database with ``make views`` and
-read back with ``make read-back-views``. The figures below come from that
-read-back. Run r20's database, on the later outline, has not been read back.
+The views were built from run r25's final database with ``make views`` and
+read back with ``make read-back-views``, in run r25's checkout. The figures
+below come from that read-back.
 
 ============================== ==============================================
 Item                           Read back
 ============================== ==============================================
-Abstract                       187.272 x 125.550 um, class BLOCK; pins 272
+Abstract                       192.942 x 129.330 um, class BLOCK; pins 272
                                west (M4), 44 east (M4), 95 north (M5), 36
-                               south (M5); VDD and VSS 17 straps each on M9,
+                               south (M5); 17 VDD and 18 VSS straps on M9,
                                10.80 um pitch; obstructions on M1 to M9 and
                                the Vt implant layers
-GDS                            one top cell ``wfq``, 174 cells, 187.272 x
-                               125.550 um as in the LEF; the 12 macros empty
+GDS                            one top cell ``wfq``, 174 cells, 192.942 x
+                               129.330 um as in the LEF; the 12 macros empty
 Timing models                  every one of the 447 signal pins of the
                                abstract, at SS and FF
-``func`` on the netlist        58,442 cells, 2 clocks, worst setup slack at SS
-                               +5.4 ps, as in sign-off
+``func`` on the netlist        58,716 cells, 2 clocks, worst setup slack at SS
+                               +5.5 ps, as in sign-off
 Crossings                      ``set_max_delay`` in both directions in both
-                               modes (func: required 1,151.1 ps and 1,153.7 ps
+                               modes (func: required 1,151.0 ps and 1,151.4 ps
                                at the worst register pair)
-Derates in ``func``            ``out_valid`` clock to output 968.6 ps with the
-                               derates of the file and 885.5 ps without them
+Derates in ``func``            ``out_valid`` clock to output 905.9 ps with the
+                               derates of the file and 828.7 ps without them
+FF against SS model            ``out_valid`` clock to output at the smallest
+                               load: 473.4 ps in ``wfq_FF.lib``, 847.6 ps in
+                               ``wfq_SS.lib``, so the fast model carries its
+                               own delays
 ============================== ==============================================
 
 The port timing of the SS model was compared with the block's own timing of
@@ -336,20 +352,20 @@ plus setup), and for an output the clock-to-output delay at 10 fF.
 ============== ================ ======== ======== ==========
 Port           Arc              Model    Block    Difference
 ============== ================ ======== ======== ==========
-in_valid[0]    setup            -1.0     19.0     -20.0
-in_desc[0]     setup            -175.5   -145.4   -30.1
-in_desc[255]   setup            -134.1   -121.2   -12.9
-out_ready      setup            10.9     7.0      3.9
-hsel           setup            -19.3    -14.7    -4.6
-haddr[0]       setup            67.8     67.9     -0.1
-hwdata[0]      setup            150.6    150.7    -0.2
-in_ready[0]    clock to output  929.3    974.9    -45.6
-in_ready[7]    clock to output  814.1    858.5    -44.4
-out_valid      clock to output  924.3    968.6    -44.3
-out_tag[0]     clock to output  655.8    701.5    -45.7
-out_handle[9]  clock to output  570.7    616.3    -45.6
-hreadyout      clock to output  650.6    696.7    -46.1
-hrdata[0]      clock to output  633.5    677.8    -44.3
+in_valid[0]    setup            21.6     35.8     -14.2
+in_desc[0]     setup            -176.0   -164.2   -11.9
+in_desc[255]   setup            -197.2   -180.2   -17.0
+out_ready      setup            19.8     15.0     4.8
+hsel           setup            -23.4    -20.8    -2.6
+haddr[0]       setup            103.4    103.6    -0.2
+hwdata[0]      setup            140.7    140.7    -0.0
+in_ready[0]    clock to output  952.6    999.1    -46.5
+in_ready[7]    clock to output  981.2    1027.6   -46.5
+out_valid      clock to output  861.4    905.9    -44.5
+out_tag[0]     clock to output  622.2    666.6    -44.4
+out_handle[9]  clock to output  599.6    644.3    -44.8
+hreadyout      clock to output  627.1    672.1    -45.0
+hrdata[0]      clock to output  619.2    663.4    -44.2
 ============== ================ ======== ======== ==========
 
 All figures are in ps. The block's own timing counts a BUFx2 driver and
@@ -357,7 +373,7 @@ All figures are in ps. The block's own timing counts a BUFx2 driver and
 ``hclk`` that driver adds about 40 ps at the port and slows the port
 buffer, which accounts for the 44 to 46 ps on every output. On the ingress
 and egress inputs the driver's slower edge also changes the data delay, so
-there the model differs by up to 30 ps in both directions. Before the delays
-were aged by annotation, the same model was 94 to 125 ps faster than the
-block at the outputs and up to 59 ps faster at the inputs. Hold arcs and the FF
-model were read but not compared.
+there the model differs by up to 17 ps. On run r18's database, before the
+delays were aged by annotation, the same model was 94 to 125 ps faster than
+the block at the outputs and up to 59 ps faster at the inputs. Hold arcs were
+read but not compared, and the FF model only by the one arc above.
