@@ -29,9 +29,11 @@ checks and listed in [signoff/pending](signoff/pending):
 - the clock-layer check reads 350 violations on 134 of 230 trunk nets, not 0;
 - the block places 58,704 standard cells, against about 47,000.
 
-`signoff run signoff/wfq.toml --release` on r25 reads what the run record
-gives ([runs/runs.rst](runs/runs.rst), "r24 and r25"): the release bars let
-no item stay open.
+`signoff run signoff/wfq.toml --release` on r25's checkout and build also
+reads SIGNOFF PASS (30 checks passed, its 18 recorded figures equal to r25's).
+The release bars cover sign-off's checks only; the two items above are the
+project's own checks and stay open ([runs/runs.rst](runs/runs.rst), "r24 and
+r25").
 
 ## Targets and results
 
@@ -65,12 +67,16 @@ and the specification's macro powers, so they are estimates. The runs are in
 | Power | from the workload | 79.10 mW at TT (estimate) | for the record | r25 sign-off |
 | Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
 
-The clock-layer miss has had one of three attempts: the clock gates now drive
-their leaf buffers without the root buffer that the tree builder put beside
-each gate, which removed 125 two-pin trunk nets. The rest are nets whose pins
-stand within 1 to 2 um, which the detailed router joins below M5, and climbs
-to M5 that land beside a pin's window. The detailed router has no per-net
-layer limit, and it leaves the global route's guides where that costs less.
+The clock-layer miss has had two of three attempts. In the first, the clock
+gates drive their leaf buffers without the root buffer that the tree builder
+put beside each gate, which removed 125 two-pin trunk nets (kept; 511 to 350
+violations). In the second, run r26, M5 kept single spacing in the trunk
+rule, to give the climbs to M5 room to land over their pins; that gave 331
+violations and was not kept. What remains are nets whose pins stand within 1
+to 2 um, which the detailed router joins below M5, and climbs to M5 that land
+beside a pin's window where a pin has no guide on M1 to M4. The detailed
+router has no per-net layer limit, and it leaves the global route's guides
+where that costs less.
 
 ## RTL freeze
 
