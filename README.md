@@ -11,9 +11,9 @@ min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
 **Release 1.0.** This commit is release 1.0 of wfq, tagged `v1.0`. Its flow,
 constraints and RTL are those of commit cc135d9, on which run r25 ran; the
-commits after cc135d9 change only documents, run records and the
-placed-cell count script (`scripts/count_cells.tcl`, which classes two more
-cells). The RTL is frozen at commit c9f7852.
+commits after cc135d9 change only documents, run records, the texts of the
+pending list and the placed-cell count script (`scripts/count_cells.tcl`,
+which classes two more cells). The RTL is frozen at commit c9f7852.
 
 **wfq is signed off.** Run r25 is `SIGNOFF_ARGS=--record make signoff` on a
 clean checkout of commit cc135d9. Its build folder held the stages of run r24,
