@@ -106,16 +106,16 @@ an RTL change needs a reason from a report, a review or a failing test.
 - The heap's unit bench reads internal signals of the heap to align its
   operations.
 - The grid was chosen with a drop analysis in OpenROAD that was run by hand
-  and is not committed; only sign-off's figures of runs r18, r20 and r25 stand for the
-  grid. Where the fine M5 straps over a macro only partly overlap one of its
+  and is not committed; only sign-off's figures of runs r18, r20 and r25
+  stand for the grid. Where the fine M5 straps over a macro only partly overlap one of its
   M4 supply pins, the grid builder places no via there (311 warnings
   PDN-0110 in the floorplan stage), and sign-off's grid check passes.
 - The clock-layer check fails on trunk nets whose ends the detailed router
   joins below M5, or whose climb to M5 lands beside the pin, outside the
   global route's guides. The flow has no way to hold one net to M5 to M7 in
   the detailed router.
-- Hold is met by 1.5 ps at FF, and sign-off's hold at a top can read a few ps
-  worse than the block alone.
+- Hold is met by 1.5 ps at FF. Flat timing at a top can read hold a few ps
+  worse than the block alone, and that margin does not cover it.
 - The routed-database stage changes Vt only. With resizing and buffering on,
   its detailed routing left 504 violations after 64 passes (run r22), so
   transitions are repaired after global routing, and the stage moves a
