@@ -20,13 +20,14 @@ FLOW_FLOORPLAN = flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/wfq/floorpla
 FLOW_PLACE = flow/lib/place.tcl flow/lib/global_checks.tcl flow/lib/scan_stitch.tcl flow/lib/clocks.tcl
 FLOW_BACKEND = flow/wfq/backend.tcl flow/wfq/clock.tcl $(FLOW_SETTINGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-ci check-floorplan test-check-floorplan test-global-checks test-longlife flow-force
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-trunks flow-route flow-eco flow-final flow-ci check-floorplan test-check-floorplan test-global-checks test-longlife flow-force
 
 flow-synth: $(FLOW_BUILD)/synth.v
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-place: $(FLOW_BUILD)/place.odb
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-grt: $(FLOW_BUILD)/grt.odb
+flow-trunks: $(FLOW_BUILD)/trunks.odb
 flow-route: $(FLOW_BUILD)/route.odb
 flow-eco: $(FLOW_BUILD)/eco.odb
 flow-final: $(FLOW_BUILD)/final.odb
@@ -79,11 +80,19 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 	@$(FLOW_LOG) "global routing" $(FLOW_BUILD)/grt.log $(FLOW_OPENROAD) flow/lib/grt.tcl
 	@cat $(FLOW_BUILD)/reports/grt_summary.txt
 
-# Detailed routing
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/grt.odb flow/lib/drt.tcl $(FLOW_BACKEND)
+# Detailed routing of the clock trunks, alone
+$(FLOW_BUILD)/trunks.stamp: $(FLOW_BUILD)/grt.odb flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/grt.odb flow/lib/drt_trunks.tcl flow/lib/clocks.tcl flow/wfq/longlife_grade.tcl $(FLOW_BACKEND)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.stamp
+$(FLOW_BUILD)/trunks.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/trunks.stamp
+	@$(FLOW_LOG) "trunk routing" $(FLOW_BUILD)/trunks.log $(FLOW_OPENROAD) flow/lib/drt_trunks.tcl
+	@grep '^drt_trunks:' $(FLOW_BUILD)/trunks.log
+
+# Detailed routing of the other nets
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/trunks.odb flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/trunks.odb flow/lib/drt.tcl flow/lib/clocks.tcl $(FLOW_BACKEND)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/trunks.odb $(FLOW_BUILD)/route.stamp
 	@$(FLOW_LOG) "detailed routing" $(FLOW_BUILD)/route.log $(FLOW_OPENROAD) flow/lib/drt.tcl
 	@grep -E 'Total wire length|Total number of vias|violations' $(FLOW_BUILD)/route.log | tail -3
 

@@ -27,6 +27,16 @@ set cts_macro_buffer BUFx8_ASAP7_75t_L
 # double spacing there
 set cts_trunk_rule clock_trunk
 
+# Trunk routing: the trunks are routed first and alone, with M2 to M4 closed
+# except in a window around each trunk pin, which the via stack must climb
+# through. Routed with the other nets and their guides, the detailed router
+# joined close pins on M2 to M4 and climbed to M5 beside the pins, and 350
+# trunk wires and vias left the trunk layers in run r25. The window stays
+# within the clock-layer check's 0.384 um. Two close pins of one net are kept
+# apart by a 0.05 um wall halfway between them.
+set cts_trunk_pin_window 0.36
+set cts_trunk_pin_wall 0.05
+
 # Repair after the tree, and the kit's delay cells for hold
 set cts_setup_margin 0
 set cts_hold_margin 5
