@@ -53,9 +53,12 @@ foreach net [$block getNets] {
 # Open a window around each trunk pin. Where two trunk pins stand closer
 # than two windows, each window ends short of the middle between them, so
 # that the router can neither join them below the trunk layers nor climb
-# through the window of the other pin.
+# through the window of the other pin. A window still reaches twice the
+# wall's width past its pin on every side, since a stack walled in at the
+# pin's edge found no legal landing.
 set margin [expr {round($cts_trunk_pin_window * $dbu)}]
 set wall [expr {round($cts_trunk_pin_wall * $dbu)}]
+set clear [expr {2 * $wall}]
 set pins {}
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
@@ -83,13 +86,13 @@ for {set i 0} {$i < $count} {incr i} {
     set gap_x [expr {max($ox0 - $px1, $px0 - $ox1)}]
     set gap_y [expr {max($oy0 - $py1, $py0 - $oy1)}]
     if {$gap_x >= $gap_y && $ox0 >= $px1} {
-      set wx1 [expr {min($wx1, max($px1, ($px1 + $ox0 - $wall) / 2))}]
+      set wx1 [expr {min($wx1, max($px1 + $clear, ($px1 + $ox0 - $wall) / 2))}]
     } elseif {$gap_x >= $gap_y} {
-      set wx0 [expr {max($wx0, min($px0, ($ox1 + $px0 + $wall) / 2))}]
+      set wx0 [expr {max($wx0, min($px0 - $clear, ($ox1 + $px0 + $wall) / 2))}]
     } elseif {$oy0 >= $py1} {
-      set wy1 [expr {min($wy1, max($py1, ($py1 + $oy0 - $wall) / 2))}]
+      set wy1 [expr {min($wy1, max($py1 + $clear, ($py1 + $oy0 - $wall) / 2))}]
     } else {
-      set wy0 [expr {max($wy0, min($py0, ($oy1 + $py0 + $wall) / 2))}]
+      set wy0 [expr {max($wy0, min($py0 - $clear, ($oy1 + $py0 + $wall) / 2))}]
     }
   }
   lappend windows [list $wx0 $wy0 $wx1 $wy1]
