@@ -55,7 +55,7 @@ was eased.
      - The 256-cycle initialization clears all eight heap macros as well as the
        session table.
      - bench run ``core_reset``; core-reset run (``make check-reset``) on the
-       routed netlists of runs r18 and r25, from random words in all 12
+       routed netlists of runs r18, r25 and r28, from random words in all 12
        macros, which fails with the heap clear skipped
    * - R6
      - ``rst_n`` falls just after an edge; the registered ``in_ready`` stays

@@ -626,10 +626,10 @@ Placed cells by origin
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements' size of about 47,000 placed cells is not met: the frozen
-RTL synthesizes to 50,325 cells, and the routed block of run r25 holds 58,704
+RTL synthesizes to 50,325 cells, and the routed block of run r28 holds 58,704
 standard cells without its 3,490 taps. ``make count-cells`` classes each
 placed cell of the final database by where it came from; this is its table
-for run r25.
+for run r28, which equals that of run r25.
 
 =============================================== ======= ========
 Origin                                          Cells   Area um2
@@ -680,7 +680,21 @@ Power and routing
 Signals and clocks route on M1 to M7. Clock nets above the leaf buffers route
 on M5 to M7 only. Every ASAP7 cell pin is on M1, so the via stack and landing
 pads at each pin of such a net are allowed, and the clock-layer check counts
-any other wire on M1 to M4 or above M7. M8 and M9 carry only power. The grid
+any other wire on M1 to M4 or above M7. M8 and M9 carry only power.
+
+The detailed router treats the global route's guides as a preference, and
+where a lower layer is shorter it leaves them: it joins close trunk pins on
+M2 to M4, and climbs to M5 a little beside a pin. The trunks are therefore
+routed in a stage of their own before every other net. In that stage the
+other signal nets are hidden, and M2 to M4 are closed by obstructions except
+in a window of 0.36 um around each trunk pin, so each trunk pin must climb to
+M5 inside its window. Where two trunk pins stand closer than two windows,
+each window ends 0.025 um short of the middle between them, but reaches at
+least 0.1 um past its pin, since a stack walled in closer found no legal
+landing. The obstructions
+are then removed, and the other nets are routed with their guides around the
+trunks, which keep their wires unless the router must move them to clear a
+violation. The grid
 has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, with M5 straps on a
 1.08 um pitch over each macro's M4 pins, M7 straps on a 2.7 um pitch, M8 straps
 on a 5.4 um pitch, and M9 straps on a 10.8 um pitch, which are the block's

@@ -7,38 +7,40 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, run r25, filler hidden](doc/images/route.png)
+![Routed layout of wfq, run r28, filler hidden](doc/images/route.png)
 
-**Release 1.0.** This commit is release 1.0 of wfq, tagged `v1.0`. Its flow,
-constraints and RTL are those of commit cc135d9, on which run r25 ran; the
-commits after cc135d9 change only documents, run records, the texts of the
-pending list and the placed-cell count script (`scripts/count_cells.tcl`,
-which classes two more cells). The RTL is frozen at commit c9f7852.
+**Release 1.1.** This commit is release 1.1 of wfq, tagged `v1.1`. Its flow,
+constraints and RTL are those of commit fbb68dd, on which run r28 ran; the
+commits after fbb68dd change only documents, run records and the pending
+list. The RTL is frozen at commit c9f7852. Release 1.0 (tag `v1.0`, run r25)
+differs in the detailed routing and in the Vt swaps that follow it.
 
-**wfq is signed off.** Run r25 is `SIGNOFF_ARGS=--record make signoff` on a
-clean checkout of commit cc135d9. Its build folder held the stages of run r24,
-`make signoff` on a clean checkout of commit 8c87075, and the stamps found
-every input through detailed routing unchanged, so r25 started at the
-routed-database stage. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS**
-in both modes at every corner, with the aged derates and the die-area goal:
-setup +5.5 ps, hold +1.5 ps, no data transition over 160 ps.
+**wfq is signed off.** Run r28 is `SIGNOFF_ARGS=--record make signoff` on a
+clean checkout of commit ad34dd8 with an empty build folder. While the run was
+in global routing, the checkout was moved to commit fbb68dd, which changes
+only the trunk routing script, so every stage from trunk routing on ran
+fbb68dd's flow. Its global-route database is bit for bit that of runs r24
+and r25. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in both modes
+at every corner, with the aged derates and the die-area goal: setup
++10.2 ps, hold +5.0 ps, no data transition over 160 ps.
 
 Two items of the requirements stay open, both judged by the project's own
 checks and listed in [signoff/pending](signoff/pending):
 
-- the clock-layer check reads 350 violations on 134 of 230 trunk nets, not 0;
+- the clock-layer check reads 70 violations on 30 of 230 trunk nets, not 0
+  (release 1.0: 350 on 134);
 - the block places 58,704 standard cells, against about 47,000.
 
-`signoff run signoff/wfq.toml --release` on r25's checkout and build also
-reads SIGNOFF PASS (30 checks passed, its 18 recorded figures equal to r25's).
+`signoff run signoff/wfq.toml --release` on r28's checkout and build also
+reads SIGNOFF PASS (30 checks passed, its 18 recorded figures equal to r28's).
 The release bars cover sign-off's checks only; the two items above are the
-project's own checks and stay open ([runs/runs.rst](runs/runs.rst), "r24 and
-r25").
+project's own checks and stay open ([runs/runs.rst](runs/runs.rst), "r27"
+and "r28").
 
 ## Targets and results
 
-Figures come from run r25 (RTL of commit c9f7852, `make signoff` on a clean
-checkout of commit cc135d9): the sign-off report where the row says
+Figures come from run r28 (RTL of commit c9f7852, `make signoff` on a clean
+checkout, flow of commit fbb68dd): the sign-off report where the row says
 sign-off, the project's own checks where it says own check. Power, IR drop
 and the macros' timing at SS and FF rest on the macros' typical-only views
 and the specification's macro powers, so they are estimates. The runs are in
@@ -46,37 +48,41 @@ and the specification's macro powers, so they are estimates. The runs are in
 
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup +5.5 ps, the worse of both modes, after Vt swaps on the routed database (before them -27.4 ps) | closed | r25 sign-off |
-| Hold at SS, TT and FF | no violation | +1.5 ps, at FF, the worst of all corners | closed | r25 sign-off |
+| Core clock at SS, aged | 1.176 ns | setup +10.2 ps, the worse of both modes, after Vt swaps on the routed database (before them -31.0 ps) | closed | r28 sign-off |
+| Hold at SS, TT and FF | no violation | +5.0 ps, at FF, the worst of all corners | closed | r28 sign-off |
 | Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
 | Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r25 sign-off |
-| Placed cells | about 47,000 | 58,704 without the 3,490 taps; hold buffers (6,767) and the placement's repair buffers (6,925) add most; the table by origin is in the specification | open | r25 own check |
-| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r25 sign-off goal, own check |
-| SLVT share | at most 32% | 9.9% | closed | r25 own check |
-| Global route overflow, routing | none | overflow 0; 0 violations after 5 passes; 0 opens, 0 shorts | closed | r24 flow, r25 sign-off |
-| DRC, LVS | clean | pass | closed | r25 sign-off |
-| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r25 own check |
-| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r25 own check |
-| Data transition | 160 ps | worst 155.4 ps at SS, 133.7 ps at TT | closed | r25 sign-off |
-| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.4 ps at the register and macro pins; TT 37.0 ps | closed | r25 own check, sign-off |
-| Port-register skew, core clock | 58.8 ps | 19.7 ps at SS | closed | r25 sign-off |
-| Port buffers | a buffer at every port | pass | closed | r25 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 350 violations on 134 of 230 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (r20: 511 on 224 of 355) | open | r25 own check |
-| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r25 sign-off |
-| Power | from the workload | 79.10 mW at TT (estimate) | for the record | r25 sign-off |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r28 sign-off |
+| Placed cells | about 47,000 | 58,704 without the 3,490 taps; hold buffers (6,767) and the placement's repair buffers (6,925) add most; the table by origin is in the specification | open | r28 own check |
+| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r28 sign-off goal, own check |
+| SLVT share | at most 32% | 9.8% | closed | r28 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 14 passes; 0 opens, 0 shorts | closed | r28 flow, r28 sign-off |
+| DRC, LVS | clean | pass | closed | r28 sign-off |
+| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r28 own check |
+| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r28 own check |
+| Data transition | 160 ps | worst 155.2 ps at SS, 134.4 ps at TT, 138.8 ps at FF | closed | r28 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.8 ps at the register and macro pins; TT 34.1 ps | closed | r28 own check, sign-off |
+| Port-register skew, core clock | 58.8 ps | 19.2 ps at SS | closed | r28 sign-off |
+| Port buffers | a buffer at every port | pass | closed | r28 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 70 violations on 30 of 230 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (r25: 350 on 134; r20: 511 on 224 of 355) | open | r28 own check |
+| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r28 sign-off |
+| Power | from the workload | 79.09 mW at TT (estimate) | for the record | r28 sign-off |
 | Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
 
-The clock-layer miss has had two of three attempts. In the first, the clock
-gates drive their leaf buffers without the root buffer that the tree builder
-put beside each gate, which removed 125 two-pin trunk nets (kept; 511 to 350
+The clock-layer miss has had three attempts. In the first, the clock gates
+drive their leaf buffers without the root buffer that the tree builder put
+beside each gate, which removed 125 two-pin trunk nets (kept; 511 to 350
 violations). In the second, run r26, M5 kept single spacing in the trunk
-rule, to give the climbs to M5 room to land over their pins; that gave 331
-violations and was not kept. What remains are nets whose pins stand within 1
-to 2 um, which the detailed router joins below M5, and climbs to M5 that land
-beside a pin's window where a pin has no guide on M1 to M4. The detailed
-router has no per-net layer limit, and it leaves the global route's guides
-where that costs less.
+rule; that gave 331 violations and was not kept. The third found the cause
+in the detailed router, which leaves the guides wherever a lower layer is
+shorter: routed alone, with every other net hidden, the trunks still gave
+374 violations. The flow now routes the trunks first and alone, with M2 to
+M4 closed outside a window of 0.36 um at each trunk pin (kept; 350 to 70
+violations). The remaining climbs pass through the window of a neighbouring
+trunk pin of another net, mostly the same buffer's or clock gate's output
+pin 0.12 um from its input, and land beside their own pin. A wall between
+those two windows that reaches the pins left some stacks no legal landing,
+and the trunk routing did not converge (run r27e).
 
 ## RTL freeze
 
@@ -106,26 +112,34 @@ an RTL change needs a reason from a report, a review or a failing test.
 - The heap's unit bench reads internal signals of the heap to align its
   operations.
 - The grid was chosen with a drop analysis in OpenROAD that was run by hand
-  and is not committed; only sign-off's figures of runs r18, r20 and r25
-  stand for the grid. Where the fine M5 straps over a macro only partly overlap one of its
-  M4 supply pins, the grid builder places no via there (311 warnings
+  and is not committed; only sign-off's figures of runs r18, r20, r25 and
+  r28 stand for the grid. Where the fine M5 straps over a macro only partly
+  overlap one of its M4 supply pins, the grid builder places no via there (311 warnings
   PDN-0110 in the floorplan stage), and sign-off's grid check passes.
-- The clock-layer check fails on trunk nets whose ends the detailed router
-  joins below M5, or whose climb to M5 lands beside the pin, outside the
-  global route's guides. The flow has no way to hold one net to M5 to M7 in
-  the detailed router.
-- Hold is met by 1.5 ps at FF. Flat timing at a top can read hold a few ps
+- The clock-layer check fails on 30 trunk nets whose climb to M5 passes
+  through the window of a neighbouring trunk pin and lands beside its own
+  pin. The detailed router has no per-net layer limit, so the flow holds the
+  trunks to M5 to M7 only through obstructions in a routing stage of their
+  own.
+- The trunk stage hides every other signal net by making it a special net
+  for that session, and the detailed routing of the other nets then keeps the
+  trunk wires only because the trunks have no guides there. Both rest on how
+  this OpenROAD version's detailed router treats special nets and nets with
+  wires, and a newer router may route the trunks again.
+- Hold is met by 5.0 ps at FF. Flat timing at a top can read hold a few ps
   worse than the block alone, and that margin does not cover it.
 - The routed-database stage changes Vt only. With resizing and buffering on,
   its detailed routing left 504 violations after 64 passes (run r22), so
   transitions are repaired after global routing, and the stage moves a
   driver to a faster Vt where a pin still misses.
-- In run r25 the clock-layer and targets checks failed before their failing
-  cases ran. Both sets of failing cases were then run by hand on r25's
+- In run r28 the clock-layer and targets checks failed before their failing
+  cases ran. Both sets of failing cases were then run by hand on r28's
   database (`make test-check-clock-layers test-check-targets`), and each
-  failed on its bad input as it must. The placed-cell count stopped on the
-  clock port repeaters, and its table comes from the fixed script run by hand
-  on r25's database.
+  failed on its bad input as it must.
+- Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
+  routing. Only `flow/lib/drt_trunks.tcl` differs between the two commits,
+  and it is an input of trunk routing alone, so a clean build of fbb68dd
+  would run the same stages; that build was not made.
 - The floorplan check's scan failing cases take their flop names from the
   last chain report, which `make signoff` rewrites after the clock tree, so
   there they edit other flops than they name. In CI they edit the flops they
@@ -159,7 +173,7 @@ Other targets:
 |---|---|
 | `make model` | the tag and heap reference models against a plain priority queue |
 | `make bench` | the top-level bench on the RTL through `signoff` |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/views` (LEF, Liberty and SPEF for SS and FF, netlists, SDC of each mode, GDS) |
 | `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below |
 | `make check-floorplan`, `test-check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains, and its failing cases |
