@@ -38,13 +38,20 @@ if ! make --no-print-directory flow-final gds; then
   exit 1
 fi
 
+# Each own check and its failing cases are steps of their own, so that the
+# failing cases run even where the check itself fails on the layout
 step signoff signoff_whole
-step scan make --no-print-directory check-scan test-check-scan
-step reset make --no-print-directory check-reset test-check-reset
-step clock-layers make --no-print-directory check-clock-layers test-check-clock-layers
-step targets make --no-print-directory check-targets test-check-targets
+step scan make --no-print-directory check-scan
+step scan-cases make --no-print-directory test-check-scan
+step reset make --no-print-directory check-reset
+step reset-cases make --no-print-directory test-check-reset
+step clock-layers make --no-print-directory check-clock-layers
+step clock-layers-cases make --no-print-directory test-check-clock-layers
+step targets make --no-print-directory check-targets
+step targets-cases make --no-print-directory test-check-targets
 step cells make --no-print-directory count-cells
-step floorplan make --no-print-directory check-floorplan test-check-floorplan
+step floorplan make --no-print-directory check-floorplan
+step floorplan-cases make --no-print-directory test-check-floorplan
 step xprop tests/xprop/run.sh
 
 echo "signoff: $passed passed, $failed failed"
