@@ -1,6 +1,6 @@
 # wfq layout checks
 
-.PHONY: check-clock-layers test-check-clock-layers count-cells
+.PHONY: check-clock-layers test-check-clock-layers count-cells clock-layer-table
 
 # Clock trunk layers on the final routed database
 check-clock-layers: $(FLOW_BUILD)/final.odb
@@ -16,3 +16,7 @@ test-check-clock-layers: $(FLOW_BUILD)/final.odb
 # Placed standard cells by origin on the final routed database
 count-cells: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v
 	env CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/count_cells.tcl
+
+# Table of the trunk nets that leave the trunk layers, for diagnosis
+clock-layer-table: $(FLOW_BUILD)/final.odb
+	env CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/clock_layer_table.tcl
