@@ -176,10 +176,10 @@ proc clear_trunk_pins_of_straps {ports straps clearance length} {
 
 # Legalize with the trunk cells parted: pad them, then spread them, keep
 # their trunk pins off the M5 supply straps, and legalize three times, since
-# each legalization pulls some of them back. On run r29c's clock tree, trunk
-# pin pairs of different nets in other rows within two windows went from 648
-# to 238 after one round and 160 after two, and those in one row from 34
-# to 0.
+# each legalization pulls some of them back. On trial r29a's clock tree,
+# padded by 7 sites and parted by 0.72 um, trunk pin pairs of different nets
+# in other rows within 0.72 um went from 648 to 238 after one round and 160
+# after two, and those in one row from 34 to 0.
 proc legalize_trunk_cells {ports padding distance straps clearance length} {
   pad_trunk_cells $ports $padding
   for {set round 0} {$round < 3} {incr round} {

@@ -67,14 +67,15 @@ set cts_trunk_buffer_cells {
 # stand 0.84 um, two windows and a 0.12 um wall, across from those of other
 # nets within that distance above or below. In run r28, 9 of the 30 nets
 # failed at such a pin 0.156 to 0.594 um away, mostly two or three rows away.
-# In run r29c, parted by two windows exactly, neighbouring windows touched,
-# and 5 trunk nets ran on M4 from window to window, up to 4.5 um.
+# In trial r29e, on r29c's cells parted by two windows exactly, neighbouring
+# windows touched, and 5 trunk nets ran on M4 from window to window, up to
+# 4.5 um.
 set cts_trunk_cell_padding 8
 set cts_trunk_pin_spread 0.84
 
 # Each trunk pin keeps at least 0.1 um of its length (or all of a shorter
 # pin) outside every M5 supply strap and the strap clearance above. The core
-# straps carry via stacks down to the M2 rails, and in run r29c all 13
+# straps carry via stacks down to the M2 rails, and in trial r29e all 13
 # violations left after five passes of trunk routing stood at such a strap:
 # shorts and spacing to the strap on M5, and M4 wires pressed against the
 # obstructions beside it.
