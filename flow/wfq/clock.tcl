@@ -67,9 +67,10 @@ set cts_trunk_buffer_cells {
 # stand 0.84 um, two windows and a 0.12 um wall, across from those of other
 # nets within that distance above or below. In run r28, 9 of the 30 nets
 # failed at such a pin 0.156 to 0.594 um away, mostly two or three rows away.
-# In trial r29e, on r29c's cells parted by two windows exactly, neighbouring
-# windows touched, and 5 trunk nets ran on M4 from window to window, up to
-# 4.5 um.
+# In trial r29e, on r29c's cells parted by two windows exactly, 5 trunk nets
+# with no other trunk pin within two windows ran on M4 to a via 1.7 to
+# 4.5 um from their pins, two of them where the nearest window stood less
+# than 0.03 um away.
 set cts_trunk_cell_padding 8
 set cts_trunk_pin_spread 0.84
 
