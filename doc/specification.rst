@@ -554,9 +554,9 @@ bounded the same way into their synchronizers.
 
 The clock tree is built from LVT buffers, with its root at the centre of its
 sinks, and the nets above the leaf buffers carry double spacing on M5 to M7.
-Each clock port gets a BUFx16f beside its pin, moved clear of the M5 supply
-straps, and the wire from that buffer into the tree is split by BUFx16f
-repeaters at most 60 um apart, with the same count on every branch. The ``clk`` pin sits on the south edge, about 160 um
+Each clock port gets a BUFx12 beside its pin, and the wire from that buffer
+into the tree is split by BUFx12 repeaters at most 60 um apart, with the same
+count on every branch. The ``clk`` pin sits on the south edge, about 160 um
 of wire from the root, where one buffer gave 95.9 ps at the root's input at
 SS. Each macro clock pin loads 25 fF, so it gets a BUFx8 of its own, placed
 beside the nearest leaf buffer of its clock and fed from that buffer's net,
@@ -567,30 +567,7 @@ directly. The tree builder puts a root buffer beside each gate, and the
 detailed router joined most of these two-pin nets, whose pins stand about
 1 um apart, on M2 to M4, so the flow takes that buffer out after the tree is
 built. The gated registers then clock about one buffer earlier than the
-others, which the hold repair covers. No gate drives its registers itself:
-120 of the 125 gates have 16 to 64 registers below them, two to eight leaf
-buffers, and an ICGx3 reaches 93 ps at SS on 23 fF, so with their wire they
-would break the 90 ps clock transition. The other five have 6 to 8
-registers, and none of their pins failed the clock-layer check in run r28.
-
-The nets above the leaf buffers are the trunk nets, and every pin on them is
-a trunk pin. The trunk cells are chosen and placed for the via stack at each
-trunk pin:
-
-- A buffer whose input and output are both trunk nets is a BUFx12f, in place
-  of the tree builder's BUFx4 or BUFx8, or a BUFx16f, in place of its BUFx12.
-  Their output pin starts 0.24 to 0.25 um past the input pin and runs to the
-  cell's far edge, where the builder's cells have the two pins 0.07 to
-  0.12 um apart. The leaf buffers keep the builder's cells, since only their
-  input is a trunk pin.
-- Every cell with a trunk pin is padded by 8 sites on each side when it is
-  legalized, and is moved sideways before each legalization until its trunk
-  pins stand 0.84 um, two windows of the trunk stage and a 0.12 um wall,
-  across from the trunk pins of other nets within that distance above or
-  below.
-- Each trunk pin keeps 0.1 um of its length, or all of a shorter pin, outside
-  every M5 supply strap and 0.1 um beside it, since the core straps carry via
-  stacks down to the M2 rails.
+others, which the hold repair covers.
 
 Floorplan
 ---------
@@ -714,9 +691,7 @@ in a window of 0.36 um around each trunk pin, so each trunk pin must climb to
 M5 inside its window. Where two trunk pins stand closer than two windows,
 each window ends 0.025 um short of the middle between them, but reaches at
 least 0.1 um past its pin, since a stack walled in closer found no legal
-landing. Two pins of one cell, which are a clock gate's input and output,
-0.114 um apart, are the exception: their windows end at the wall, so that
-neither net can run through the other's window. The obstructions
+landing. The obstructions
 are then removed, and the other nets are routed with their guides around the
 trunks, which keep their wires unless the router must move them to clear a
 violation. The grid

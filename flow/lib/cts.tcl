@@ -5,7 +5,6 @@ source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
-source flow/lib/trunk_cells.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
@@ -162,30 +161,6 @@ puts "cts: [llength $trunk_nets] trunk nets on $cts_trunk_rule, [llength $leaf_n
 estimate_parasitics -placement
 repair_clock_nets
 
-# Give each buffer between two trunk nets a cell whose pins stand farther
-# apart, and pad every cell with a trunk pin for the legalizations below
-lassign [clock_nets $cts_clock_ports] trunk_nets leaf_nets
-set trunk_names [dict create]
-foreach net $trunk_nets {
-  dict set trunk_names [$net getName] 1
-}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![dict exists $cts_trunk_buffer_cells $name]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} continue
-  if {![dict exists $trunk_names [$input getName]] || ![dict exists $trunk_names [$output getName]]} continue
-  $inst swapMaster [[ord::get_db] findMaster [dict get $cts_trunk_buffer_cells $name]]
-  incr swapped
-}
-puts "cts: $swapped buffers between trunk nets given cells with their pins apart"
-set spread [expr {round($cts_trunk_pin_spread * $dbu)}]
-set straps [supply_straps M5]
-set strap_clearance [expr {round($cts_strap_clearance * $dbu)}]
-set strap_length [expr {round($cts_strap_pin_length * $dbu)}]
-
 # Read the constraints again, so that the port budgets follow the built tree
 set ::clock_tree_built 1
 tee -file [file join $out cts_sdc.log] [list read_sdc $design_sdc]
@@ -204,13 +179,13 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 # Legalize, then repair once more what legalization moved, since the hold
 # buffers land on top of each other and spread into their neighbours
 global_connect
-legalize_trunk_cells $cts_clock_ports $cts_trunk_cell_padding $spread $straps $strap_clearance $strap_length
+detailed_placement
 estimate_parasitics -placement
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
-legalize_trunk_cells $cts_clock_ports $cts_trunk_cell_padding $spread $straps $strap_clearance $strap_length
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

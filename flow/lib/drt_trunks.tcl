@@ -55,13 +55,7 @@ foreach net [$block getNets] {
 # that the router can neither join them below the trunk layers nor climb
 # through the window of the other pin. A window still reaches twice the
 # wall's width past its pin on every side, since a stack walled in at the
-# pin's edge found no legal landing. Two pins of one cell are the exception:
-# their windows end at the wall, so that they never overlap. In run r28 a
-# clock gate's output ran on M4 through the overlap into its input's window,
-# 0.4 um from its own pin. Of one cell's pins only a clock gate's stand that
-# close once the trunk buffers have their pins apart, and each of its pins
-# has room on its far side: the input pin is 0.54 um long, and the padding
-# keeps the output's side clear.
+# pin's edge found no legal landing.
 set margin [expr {round($cts_trunk_pin_window * $dbu)}]
 set wall [expr {round($cts_trunk_pin_wall * $dbu)}]
 set clear [expr {2 * $wall}]
@@ -69,37 +63,36 @@ set pins {}
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$iterm getInst] getName]]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "port [$bterm getName]"]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 set pins [lsort -integer -index 0 $pins]
 set windows {}
 set count [llength $pins]
 for {set i 0} {$i < $count} {incr i} {
-  lassign [lindex $pins $i] px0 py0 px1 py1 cell
+  lassign [lindex $pins $i] px0 py0 px1 py1
   set wx0 [expr {$px0 - $margin}]
   set wy0 [expr {$py0 - $margin}]
   set wx1 [expr {$px1 + $margin}]
   set wy1 [expr {$py1 + $margin}]
   for {set j 0} {$j < $count} {incr j} {
     if {$j == $i} continue
-    lassign [lindex $pins $j] ox0 oy0 ox1 oy1 other
+    lassign [lindex $pins $j] ox0 oy0 ox1 oy1
     if {$ox0 - $margin >= $wx1 || $ox1 + $margin <= $wx0 || $oy0 - $margin >= $wy1 || $oy1 + $margin <= $wy0} continue
-    set keep [expr {$other eq $cell ? 0 : $clear}]
     set gap_x [expr {max($ox0 - $px1, $px0 - $ox1)}]
     set gap_y [expr {max($oy0 - $py1, $py0 - $oy1)}]
     if {$gap_x >= $gap_y && $ox0 >= $px1} {
-      set wx1 [expr {min($wx1, max($px1 + $keep, ($px1 + $ox0 - $wall) / 2))}]
+      set wx1 [expr {min($wx1, max($px1 + $clear, ($px1 + $ox0 - $wall) / 2))}]
     } elseif {$gap_x >= $gap_y} {
-      set wx0 [expr {max($wx0, min($px0 - $keep, ($ox1 + $px0 + $wall) / 2))}]
+      set wx0 [expr {max($wx0, min($px0 - $clear, ($ox1 + $px0 + $wall) / 2))}]
     } elseif {$oy0 >= $py1} {
-      set wy1 [expr {min($wy1, max($py1 + $keep, ($py1 + $oy0 - $wall) / 2))}]
+      set wy1 [expr {min($wy1, max($py1 + $clear, ($py1 + $oy0 - $wall) / 2))}]
     } else {
-      set wy0 [expr {max($wy0, min($py0 - $keep, ($oy1 + $py0 + $wall) / 2))}]
+      set wy0 [expr {max($wy0, min($py0 - $clear, ($oy1 + $py0 + $wall) / 2))}]
     }
   }
   lappend windows [list $wx0 $wy0 $wx1 $wy1]

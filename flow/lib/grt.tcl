@@ -4,8 +4,6 @@ source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
-source flow/lib/clocks.tcl
-source flow/lib/trunk_cells.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
@@ -47,8 +45,6 @@ proc clock_buffer {name output_name input} {
   [$buffer findITerm Y] connect $output
   return $buffer
 }
-set straps [supply_straps M5]
-set strap_clearance [expr {round($cts_strap_clearance * $dbu)}]
 set repeaters 0
 foreach port $cts_clock_ports {
   set bterm [$block findBTerm $port]
@@ -61,7 +57,6 @@ foreach port $cts_clock_ports {
     $iterm connect $buffered
   }
   beside_pin $bterm $buffer
-  clear_of_straps $buffer $straps $strap_clearance
 
   # Split the wires to the loads with repeaters, spaced evenly along the
   # path that leaves the pin's edge first. Every load gets as many as the
@@ -84,7 +79,7 @@ foreach port $cts_clock_ports {
       set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * max(0, $distance - $across)}]
       set repeater [clock_buffer "${port}_port_repeater_$repeaters" "${port}_port_repeated_$repeaters" $input]
       $repeater setLocation [expr {round($x)}] [expr {round($y)}]
-      clear_of_straps $repeater $straps $strap_clearance
+      $repeater setPlacementStatus PLACED
       set input [[$repeater findITerm Y] getNet]
       incr repeaters
     }
@@ -104,14 +99,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "grt: buffered [llength $cts_clock_ports] clock ports with $repeaters repeaters, moved $moved output buffers to their pins"
 global_connect
-set spread [expr {round($cts_trunk_pin_spread * $dbu)}]
-set strap_length [expr {round($cts_strap_pin_length * $dbu)}]
 estimate_parasitics -placement
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
-legalize_trunk_cells $cts_clock_ports $cts_trunk_cell_padding $spread $straps $strap_clearance $strap_length
+detailed_placement
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports grt_pre_electrical.rpt]
 
@@ -148,7 +141,6 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 # 197 ps on the same global routes. The routed wires then gave 191 ps.
 repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
-pad_trunk_cells $cts_clock_ports $cts_trunk_cell_padding
 detailed_placement
 check_placement -verbose
 tee -file [file join $reports grt_incremental.rpt] [list global_route -end_incremental -verbose]
