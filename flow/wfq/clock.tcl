@@ -32,8 +32,9 @@ set cts_trunk_rule clock_trunk
 # through. Routed with the other nets and their guides, the detailed router
 # joined close pins on M2 to M4 and climbed to M5 beside the pins, and 350
 # trunk wires and vias left the trunk layers in run r25. The window stays
-# within the clock-layer check's 0.384 um. Two close pins of one net are kept
-# apart by a 0.05 um wall halfway between them.
+# within the clock-layer check's 0.384 um. Where any two trunk pins stand
+# closer than two windows, a 0.05 um wall halfway between them ends both
+# windows, and each window still keeps twice the wall's width past its pin.
 set cts_trunk_pin_window 0.36
 set cts_trunk_pin_wall 0.05
 
