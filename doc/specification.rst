@@ -567,7 +567,12 @@ directly. The tree builder puts a root buffer beside each gate, and the
 detailed router joined most of these two-pin nets, whose pins stand about
 1 um apart, on M2 to M4, so the flow takes that buffer out after the tree is
 built. The gated registers then clock about one buffer earlier than the
-others, which the hold repair covers.
+others, which the hold repair covers. No gate drives its registers itself:
+in run r28, 120 of the 125 gates have 16 to 64 registers below them, on two
+to eight leaf buffers, and an ICGx3 reaches 93 ps at SS on 23 fF, so with
+their wire they would break the 90 ps clock transition. The other five have
+6 to 8 registers, and none of their pins failed the clock-layer check in
+run r28.
 
 Floorplan
 ---------

@@ -9,11 +9,17 @@ min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
 ![Routed layout of wfq, run r28, filler hidden](doc/images/route.png)
 
-**Release 1.1.** This commit is release 1.1 of wfq, tagged `v1.1`. Its flow,
-constraints and RTL are those of commit fbb68dd, on which run r28 ran; the
-commits after fbb68dd change only documents, run records and the pending
-list. The RTL is frozen at commit c9f7852. Release 1.0 (tag `v1.0`, run r25)
-differs in the detailed routing and in the Vt swaps that follow it.
+![Placement of wfq, runs r28 and r30, whose placement databases are the same](doc/images/place.png)
+
+**Release 1.1 stays the release.** The release is commit a529870, tagged
+`v1.1`, run r28. This commit is not a new release. Its flow, constraints and
+RTL are those of commit fbb68dd, on which r28 ran, apart from one comment in
+`flow/wfq/clock.tcl`; the commits since release 1.1 add the clock-layer
+table, run each own check's failing cases as a step of their own in
+`make signoff`, print run excerpts with paths relative to the checkout, and
+add run records and documents. The RTL is frozen at commit c9f7852.
+Release 1.0 (tag `v1.0`, run r25) differs in the detailed routing and in the
+Vt swaps that follow it.
 
 **wfq is signed off.** Run r28 is `SIGNOFF_ARGS=--record make signoff` on a
 clean checkout of commit ad34dd8 with an empty build folder. While the run was
@@ -22,54 +28,70 @@ only the trunk routing script, so every stage from trunk routing on ran
 fbb68dd's flow. Its global-route database is bit for bit that of runs r24
 and r25. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in both modes
 at every corner, with the aged derates and the die-area goal: setup
-+10.2 ps, hold +5.0 ps, no data transition over 160 ps.
++10.2 ps, hold +5.0 ps, no data transition over 160 ps. `signoff run
+signoff/wfq.toml --release` on r28's checkout and build also reads SIGNOFF
+PASS (30 checks passed, its 18 recorded figures equal to r28's).
 
 Two items of the requirements stay open, both judged by the project's own
 checks and listed in [signoff/pending](signoff/pending):
 
-- the clock-layer check reads 70 violations on 30 of 230 trunk nets, not 0
-  (release 1.0: 350 on 134);
-- the block places 58,704 standard cells, against about 47,000.
+- the clock-layer check reads 70 violations on 30 of 230 trunk nets in
+  release 1.1, not 0; the best figure so far is 44 on 17, from run r30,
+  which is not released (below);
+- release 1.1 places 58,704 standard cells (r30: 58,101), against about
+  47,000.
 
-`signoff run signoff/wfq.toml --release` on r28's checkout and build also
-reads SIGNOFF PASS (30 checks passed, its 18 recorded figures equal to r28's).
 The release bars cover sign-off's checks only; the two items above are the
-project's own checks and stay open ([runs/runs.rst](runs/runs.rst), "r27"
-and "r28").
+project's own checks and stay open.
+
+**The fourth clock-layer attempt is not released.** It changes the trunk
+cells and their placement: buffers between two trunk nets take BUFx12f or
+BUFx16f, whose pins stand 0.24 um apart, and every cell with a trunk pin is
+padded, moved away from other nets' trunk pins and kept off the M5 supply
+straps. Its flow is on branch `trunk-cells` (commit 1d6fa76). Run r30, a
+`make signoff` on a clean checkout of that commit with an empty build
+folder, reads SIGNOFF PASS with 44 clock-layer violations on 17 nets, but
+with less margin than release 1.1: setup +5.7 ps, hold +1.6 ps, and 16
+clock pins over the 90 ps transition target (worst 126.7 ps). This release
+had to keep r28's margins, so release 1.1 stays, and main keeps its flow
+([runs/runs.rst](runs/runs.rst), "r29" and "r30").
 
 ## Targets and results
 
-Figures come from run r28 (RTL of commit c9f7852, `make signoff` on a clean
-checkout, flow of commit fbb68dd): the sign-off report where the row says
-sign-off, the project's own checks where it says own check. Power, IR drop
+Figures come from run r28, release 1.1 (RTL of commit c9f7852, `make
+signoff` on a clean checkout, flow of commit fbb68dd): the sign-off report
+where the row says sign-off, the project's own checks where it says own
+check. Status is release 1.1's. The column r30 gives run r30 of the
+unreleased trunk-cell flow (branch `trunk-cells`, commit 1d6fa76), read the
+same way. Power, IR drop
 and the macros' timing at SS and FF rest on the macros' typical-only views
 and the specification's macro powers, so they are estimates. The runs are in
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Status | Source |
-|---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup +10.2 ps, the worse of both modes, after Vt swaps on the routed database (before them -31.0 ps) | closed | r28 sign-off |
-| Hold at SS, TT and FF | no violation | +5.0 ps, at FF, the worst of all corners | closed | r28 sign-off |
-| Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
-| Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r28 sign-off |
-| Placed cells | about 47,000 | 58,704 without the 3,490 taps; hold buffers (6,767) and the placement's repair buffers (6,925) add most; the table by origin is in the specification | open | r28 own check |
-| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r28 sign-off goal, own check |
-| SLVT share | at most 32% | 9.8% | closed | r28 own check |
-| Global route overflow, routing | none | overflow 0; 0 violations after 14 passes; 0 opens, 0 shorts | closed | r28 flow, r28 sign-off |
-| DRC, LVS | clean | pass | closed | r28 sign-off |
-| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r28 own check |
-| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r28 own check |
-| Data transition | 160 ps | worst 155.2 ps at SS, 134.4 ps at TT, 138.8 ps at FF | closed | r28 sign-off |
-| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.8 ps at the register and macro pins; TT 34.1 ps | closed | r28 own check, sign-off |
-| Port-register skew, core clock | 58.8 ps | 19.2 ps at SS | closed | r28 sign-off |
-| Port buffers | a buffer at every port | pass | closed | r28 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 70 violations on 30 of 230 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (r25: 350 on 134; r20: 511 on 224 of 355) | open | r28 own check |
-| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r28 sign-off |
-| Power | from the workload | 79.09 mW at TT (estimate) | for the record | r28 sign-off |
-| Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
+| Target | Specification | Measured | Status | Source | r30 |
+|---|---|---|---|---|---|
+| Core clock at SS, aged | 1.176 ns | setup +10.2 ps, the worse of both modes, after Vt swaps on the routed database (before them -31.0 ps) | closed | r28 sign-off | +5.7 ps (before the Vt swaps -30.7 ps) |
+| Hold at SS, TT and FF | no violation | +5.0 ps, at FF, the worst of all corners | closed | r28 sign-off | +1.6 ps, at FF |
+| Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload | 425.17 |
+| Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure | 8 edges |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r28 sign-off | 50,325 |
+| Placed cells | about 47,000 | 58,704 without the 3,490 taps; hold buffers (6,767) and the placement's repair buffers (6,925) add most; the table by origin is in the specification | open | r28 own check | 58,101 (hold buffers 6,205) |
+| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r28 sign-off goal, own check | same |
+| SLVT share | at most 32% | 9.8% | closed | r28 own check | 10.0% |
+| Global route overflow, routing | none | overflow 0; 0 violations after 14 passes; 0 opens, 0 shorts | closed | r28 flow, r28 sign-off | overflow 0; 0 violations after 7 passes |
+| DRC, LVS | clean | pass | closed | r28 sign-off | pass |
+| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r28 own check | pass |
+| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r28 own check | pass |
+| Data transition | 160 ps | worst 155.2 ps at SS, 134.4 ps at TT, 138.8 ps at FF | closed | r28 sign-off | 153.4 ps at SS, 137.2 ps at TT, 139.6 ps at FF |
+| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.8 ps at the register and macro pins; TT 34.1 ps | closed | r28 own check, sign-off | 126.7 ps at SS on clock nets, 16 pins over 90 ps, a miss; 66.2 ps at the register and macro pins; TT not read |
+| Port-register skew, core clock | 58.8 ps | 19.2 ps at SS | closed | r28 sign-off | 21.6 ps |
+| Port buffers | a buffer at every port | pass | closed | r28 sign-off | pass |
+| Clock trunks on M5 to M7 | 0 violations | 70 violations on 30 of 230 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (r25: 350 on 134; r20: 511 on 224 of 355) | open | r28 own check | 44 violations on 17 of 230 trunk nets |
+| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r28 sign-off | VDD 1.35%, VSS 1.31% |
+| Power | from the workload | 79.09 mW at TT (estimate) | for the record | r28 sign-off | 79.36 mW |
+| Bench, coverage, mutants | pass | pass | closed | sign-off, run function | pass |
 
-The clock-layer miss has had three attempts. In the first, the clock gates
+The clock-layer miss has had four attempts. In the first, the clock gates
 drive their leaf buffers without the root buffer that the tree builder put
 beside each gate, which removed 125 two-pin trunk nets (kept; 511 to 350
 violations). In the second, run r26, M5 kept single spacing in the trunk
@@ -78,11 +100,17 @@ in the detailed router, which leaves the guides wherever a lower layer is
 shorter: routed alone, with every other net hidden, the trunks still gave
 374 violations. The flow now routes the trunks first and alone, with M2 to
 M4 closed outside a window of 0.36 um at each trunk pin (kept; 350 to 70
-violations). The remaining climbs pass through the window of a neighbouring
-trunk pin of another net, mostly the same buffer's or clock gate's output
-pin 0.12 um from its input, and land beside their own pin. A wall between
-those two windows that reaches the pins left some stacks no legal landing,
-and the trunk routing did not converge (run r27e).
+violations). The fourth started from a table of r28's 70 violations
+(`make clock-layer-table`, runs/r28/clock-layer-table.txt): 13 of the 30
+nets failed at the same cell's output pin 0.10 to 0.12 um from the input,
+16 at a trunk pin of another net nearby, and 3 had an M5 strap within
+0.15 um. It gave the trunk buffers cells with their pins 0.24 um apart, and
+padded, spread and moved the trunk cells off the straps (branch
+`trunk-cells`, run r30: 44 violations on 17 nets, not released, see above).
+What limits r30's count: trunk pins that the last legalization moved back
+beside a strap, a clock gate's input and output 0.114 um apart, and nets
+that drop from M5 to M4 inside another net's pin window, which the trunk
+stage must leave open to every net.
 
 ## RTL freeze
 
@@ -116,9 +144,9 @@ an RTL change needs a reason from a report, a review or a failing test.
   r28 stand for the grid. Where the fine M5 straps over a macro only partly
   overlap one of its M4 supply pins, the grid builder places no via there (311 warnings
   PDN-0110 in the floorplan stage), and sign-off's grid check passes.
-- The clock-layer check fails on 30 trunk nets whose climb to M5 passes
-  through the window of a neighbouring trunk pin and lands beside its own
-  pin. The detailed router has no per-net layer limit, so the flow holds the
+- In release 1.1 the clock-layer check fails on 30 trunk nets whose climb
+  to M5 passes through the window of a neighbouring trunk pin and lands
+  beside its own pin. The detailed router has no per-net layer limit, so the flow holds the
   trunks to M5 to M7 only through obstructions in a routing stage of their
   own.
 - The trunk stage hides every other signal net by making it a special net
@@ -135,7 +163,14 @@ an RTL change needs a reason from a report, a review or a failing test.
 - In run r28 the clock-layer and targets checks failed before their failing
   cases ran. Both sets of failing cases were then run by hand on r28's
   database (`make test-check-clock-layers test-check-targets`), and each
-  failed on its bad input as it must.
+  failed on its bad input as it must. `make signoff` now runs each check's
+  failing cases as a step of its own, and in run r30 every set ran and
+  failed on its bad input.
+- `flow/wfq/clock.tcl` differs from fbb68dd's in one comment, so a rebuild
+  of this commit reruns the flow from the clock tree. Run by hand on r28's
+  placement database with this commit's flow, the clock-tree, global-route
+  and trunk stages gave databases with the same MD5 sums as r28's; the
+  later stages were not rerun, and no clean build of this commit was made.
 - Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
   routing. Only `flow/lib/drt_trunks.tcl` differs between the two commits,
   and it is an input of trunk routing alone, so a clean build of fbb68dd
@@ -175,13 +210,14 @@ Other targets:
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/views` (LEF, Liberty and SPEF for SS and FF, netlists, SDC of each mode, GDS) |
-| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below |
+| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own |
 | `make check-floorplan`, `test-check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains, and its failing cases |
 | `make check-scan`, `test-check-scan` | scan shift simulation of the final netlist through every chain, and a broken chain |
 | `make check-reset`, `test-check-reset` | core reset of the final netlist in Icarus from random words in all 12 macros, with a full heap before the reset, and a run whose heap macros keep their contents |
 | `make count-cells` | placed standard cells of the final database by origin: units, scan, clock tree, hold, ports and repair, with the hold buffers by what they delay |
 | `make read-back-views`, `test-read-back-views` | every hand-off view read back in OpenROAD and KLayout, with the model's port timing against the block's, and a truncated model, where it must stop |
 | `make check-clock-layers`, `test-check-clock-layers` | clock trunk wire outside M5 to M7 on the routed database, and a trunk forced onto M3 |
+| `make clock-layer-table` | for each trunk net that the clock-layer check fails, the pin where it leaves the trunk layers, the nearest competing trunk pin and its gap, the M5 strap beside it and the trunk stage's window there (a diagnosis aid, which passes nothing) |
 | `make check-targets`, `test-check-targets` | placed cells, utilization, SLVT share, pin sides, clock transition, port-register skew and latency |
 | `make test-longlife` | the long-life setup script, which must stop on each looser input |
 | `tests/xprop/run.sh` | four-state reset check of the RTL in Icarus |
