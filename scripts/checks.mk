@@ -1,6 +1,6 @@
 # wfq layout checks
 
-.PHONY: check-clock-layers test-check-clock-layers count-cells clock-layer-table
+.PHONY: check-clock-layers test-check-clock-layers count-cells clock-layer-table hold-table
 
 # Clock trunk layers on the final routed database
 check-clock-layers: $(FLOW_BUILD)/final.odb
@@ -20,3 +20,17 @@ count-cells: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v
 # Table of the trunk nets that leave the trunk layers, for diagnosis
 clock-layer-table: $(FLOW_BUILD)/final.odb
 	env CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/clock_layer_table.tcl
+
+# Clock tree with hold repair held back, for the hold table
+$(FLOW_BUILD)/cts_prehold.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
+	@FLOW_STOP=prehold $(FLOW_LOG) "clock tree without hold repair" $(FLOW_BUILD)/cts_prehold.log $(FLOW_OPENROAD) flow/lib/cts.tcl
+
+# Table of the hold repair's work: the misses it starts from, by class, and
+# the sign-off slack of the paths it delayed
+HOLD_SPEF ?= build/signoff/wfq/parasitics/FF.spef
+hold-table: $(FLOW_BUILD)/cts_prehold.odb $(FLOW_BUILD)/final.odb
+	env HOLD_PART=flow HOLD_DB=$(FLOW_BUILD)/cts_prehold.odb $(FLOW_OPENROAD) scripts/hold_table.tcl
+	for mode in func shift; do \
+	  env HOLD_PART=routed HOLD_DB=$(FLOW_BUILD)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=$$mode \
+	    $(FLOW_OPENROAD) scripts/hold_table.tcl || exit 1; \
+	done

@@ -87,6 +87,104 @@ if {!$cts_gate_root_buffer} {
   puts "cts: $unbuffered clock gates drive their trees without a root buffer"
 }
 
+# Read the clock arrival at a pin, early, at the fast corner
+proc clock_arrival_ps {inst pin} {
+  set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+  if {$sta_pin eq ""} {
+    error "cts: no timing pin [$inst getName]/$pin"
+  }
+  set path [sta::vertex_worst_arrival_path [lindex [$sta_pin vertices] 0] min]
+  if {$path eq "NULL"} {
+    error "cts: no clock arrival at [$inst getName]/$pin"
+  }
+  return [expr {[$path arrival] / 1e-12}]
+}
+proc time_clock_tree {} {
+  estimate_parasitics -placement
+  find_timing_paths -path_delay min -group_path_count 1
+}
+
+# List the registers below a clock net, each with whether a gate comes between
+proc tree_registers {net gated} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match ICG* $master] && $pin eq "CLK"} {
+      lappend registers {*}[tree_registers [[$inst findITerm GCLK] getNet] 1]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"} {
+      lappend registers {*}[tree_registers [[$inst findITerm Y] getNet] $gated]
+    } elseif {$pin eq "CLK"} {
+      lappend registers [list $inst $gated]
+    }
+  }
+  return $registers
+}
+
+# Take delay buffers out above the ungated registers. The tree builder
+# balanced the gated branches with the root buffers that were just taken
+# out, so their registers now arrive early. In run r28 the ungated registers
+# of core_clk came 10 ps after the gated ones, and 1,029 hold paths from a
+# gated to an ungated register missed (make hold-table). One delay buffer at
+# a time goes, the one nearest the tree, while the ungated mean stays more
+# than half its delay after the gated mean.
+set balance_removed 0
+foreach port $cts_clock_ports {
+  set root [[$block findBTerm $port] getNet]
+  for {set round 0} {$round < 4} {incr round} {
+    time_clock_tree
+    set sums {0 0}
+    set counts {0 0}
+    foreach entry [tree_registers $root 0] {
+      lassign $entry inst gated
+      lset sums $gated [expr {[lindex $sums $gated] + [clock_arrival_ps $inst CLK]}]
+      lset counts $gated [expr {[lindex $counts $gated] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} break
+    set ungated_mean [expr {[lindex $sums 0] / [lindex $counts 0]}]
+    set gated_mean [expr {[lindex $sums 1] / [lindex $counts 1]}]
+
+    # Find the delay buffer nearest the ungated tree, with no gate below it
+    set candidate ""
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} continue
+      if {[clock_port_of [[$inst findITerm A] getNet]] ne $port} continue
+      set output [[$inst findITerm Y] getNet]
+      set below [tree_registers $output 0]
+      if {![llength $below] || [lsearch -index 1 $below 1] >= 0} continue
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [[$iterm getInst] getName]
+        }
+      }
+      if {[llength $loads] == 1 && [string match delaybuf_* [lindex $loads 0]]} continue
+      set candidate $inst
+      break
+    }
+    if {$candidate eq ""} break
+    set delay [expr {[clock_arrival_ps $candidate Y] - [clock_arrival_ps $candidate A]}]
+    puts [format "cts: %s gated registers %.1f ps, ungated %.1f ps, %s %.1f ps" $port $gated_mean \
+      $ungated_mean [$candidate getName] $delay]
+    if {$ungated_mean - $gated_mean <= $delay / 2} break
+
+    set input [[$candidate findITerm A] getNet]
+    set output [[$candidate findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $candidate} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $candidate
+    odb::dbNet_destroy $output
+    incr balance_removed
+  }
+}
+puts "cts: $balance_removed delay buffers taken out above ungated registers"
+
 # Give each macro a leaf buffer of its own beside its clock pin, driven from
 # the net that feeds the nearest leaf buffer of the branch built from the
 # macro's own clock net, so that no clock gate comes between. A macro clock
@@ -173,6 +271,14 @@ report_clock_skew > [file join $reports cts_skew.rpt]
 # Repair transitions, then setup, then hold at both corners
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
+
+# The hold table's database: the tree built and repaired for transitions and
+# setup, with hold repair held back (make hold-table)
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "prehold"} {
+  write_db [file join $out cts_prehold.odb.tmp]
+  file rename -force [file join $out cts_prehold.odb.tmp] [file join $out cts_prehold.odb]
+  exit
+}
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
 

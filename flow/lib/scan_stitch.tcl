@@ -41,9 +41,9 @@ if {$left < 1} {
 
 # Order each domain's flops along bands of rows, alternating direction, and
 # cut the order into chains of equal length. Once the clock tree is built,
-# order the leaf buffers so and keep each leaf's flops together, so that
-# neighbours on a chain share their last clock buffer and the shift path
-# from one to the next needs no hold buffer.
+# keep each leaf's flops together and take the leaves in the order of the
+# tree, so that neighbours on a chain share their last clock buffer and the
+# shift path from one to the next needs no hold buffer.
 proc band_key {location} {
   global core band_height
   lassign $location x y
@@ -54,11 +54,48 @@ proc band_key {location} {
   return [expr {wide($band) * 100000000 + $x}]
 }
 proc leaf_key {inst} {
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
+  global leaf_order
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_order [$net getName]]} {
+    return [dict get $leaf_order [$net getName]]
   }
-  return [band_key [[$driver getInst] getLocation]]
+  return [dict size $leaf_order]
+}
+
+# Number the leaf nets in the order of a walk down each clock tree, branches
+# in band order, so that the last flop of one leaf and the first of the next
+# share as much of their clock path as the tree allows. In run r28 the leaves
+# were taken in band order, and the 219 scan links that missed hold parted
+# near the clock root, where the derates cost them 31 ps (make hold-table).
+proc number_leaves {net} {
+  global leaf_order
+  set branches {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[clock_passes $iterm]} {
+      lappend branches [list [band_key [[$iterm getInst] getLocation]] [$iterm getInst]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    dict set leaf_order [$net getName] [dict size $leaf_order]
+  }
+  foreach branch [lsort -integer -index 0 $branches] {
+    foreach output [[lindex $branch 1] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        number_leaves [$output getNet]
+      }
+    }
+  }
+}
+set leaf_order [dict create]
+if {$scan_order eq "clock"} {
+  foreach port $cts_clock_ports {
+    number_leaves [[$block findBTerm $port] getNet]
+  }
+  puts "scan: [dict size $leaf_order] leaf nets numbered down the clock trees"
 }
 # Find each domain's mean clock arrival at its port registers. A chain's last
 # flop drives a scan_out port and so counts as a port register, and in run r13

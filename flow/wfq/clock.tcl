@@ -38,8 +38,11 @@ set cts_trunk_rule clock_trunk
 set cts_trunk_pin_window 0.36
 set cts_trunk_pin_wall 0.05
 
-# Repair after the tree, and the kit's delay cells for hold
+# Repair after the tree, and the kit's delay cells for hold. The resizer
+# takes its hold buffers from the least leaky Vt alone, so the delay cells
+# are freed in RVT. With the LVT ones freed, every one of run r28's 6,767 hold
+# buffers was a BUFx2 in RVT.
 set cts_setup_margin 0
 set cts_hold_margin 5
-set cts_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set cts_hold_buffer_percent 30
