@@ -12,10 +12,7 @@ foreach corner [dict keys $kit_corners] {
 }
 
 # Swap Vt along the paths that miss: to SLVT on setup paths at the slow
-# corner, to RVT on hold paths at the fast corner where setup has room. Both
-# take the paths under their repair margin. With hold paths taken only under
-# 0 ps, run r34 kept a heap path that this stage read at +0.1 ps, and it
-# signed off at +1.97 ps. The
+# corner, to RVT on hold paths at the fast corner where setup has room. The
 # Vt flavours of a cell share footprint and pins, so every wire stays as
 # routed. The resizer's own Vt move is not used, since on the routed database
 # it crashed in the global router's callback on its first swap.
@@ -62,7 +59,7 @@ proc swap_vt_on_paths {delay scene slack vt setup_room} {
 
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   set setup_swaps [swap_vt_on_paths max slow $eco_setup_margin SL ""]
-  set hold_swaps [swap_vt_on_paths min fast $eco_hold_margin R $eco_vt_setup_room]
+  set hold_swaps [swap_vt_on_paths min fast 0 R $eco_vt_setup_room]
   puts "eco: Vt pass $pass, $setup_swaps cells to SLVT on setup paths, $hold_swaps to RVT on hold paths"
   if {$setup_swaps + $hold_swaps == 0} break
 }
