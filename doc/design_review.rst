@@ -5,9 +5,13 @@ The plan was reviewed against the requirements before design work, by readers
 who worked concrete cases through it. A second reading of the plan found R16
 and R17, and the placed timing of the first trial runs showed R18. A reading
 of the corrected outline at RTL freeze, with the figures of the first full
-pass, found R19 to R22. Each row gives the failing case, its severity, the fix
-now in the specification, and the test or run that covers it. No requirement
-was eased.
+pass, found R19 to R22. A reading of the clock plan change of release 1.2
+against the requirements, with the flow run on release 1.1's placement up to
+timing repair, found R23 to R29. That change balanced the ungated registers
+against the gated ones, clocked each macro ahead of its launching registers,
+and gave hold repair the fast corner's clock-path derate; the last two were
+dropped. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +197,65 @@ was eased.
      - minor
      - The bounds are 24,720 and 25,150 um2.
      - the sign-off goal on ``die_area_um2``; run r20, which passes it
+   * - R23
+     - Macro clocks moved up the tree by up to four levels: the heap macros'
+       worst input setup at SS falls to -120.6 to -205.2 ps before repair,
+       against +7.1 to +25.7 ps after repair in run r28. Their address and
+       write enable come from about 20 gate levels of step logic, so the
+       budget row "register to macro pins: routing and buffers only" does
+       not hold for them.
+     - serious
+     - No macro clock is moved. The budget table gives the heap macros' input
+       paths as the level step's logic.
+     - sign-off setup at SS in both modes; run r34
+   * - R24
+     - With the macro clocks moved, 64 of 1,159 core-clock port registers
+       clock more than 58.8 ps from their mean at SS (worst
+       ``u_ingress.g_port[3].u_fifo.write_index[1]``, +72.4 ps), since the
+       ungated port registers moved from 493.9 to 540.4 ps.
+     - serious
+     - No macro clock is moved (R25).
+     - sign-off port-register skew in both modes; run r34
+   * - R25
+     - The macro buffers moved to the root net of the register tree raise its
+       load from 14.4 to 54.3 fF, and the ungated registers clock 28.6 ps after
+       the gated ones at FF, against about 7 ps after the balance. Setup
+       before repair falls to -146.2 ps, and the hold misses do not fall.
+     - serious
+     - No macro clock is moved; the balance is the last change to the tree's
+       latencies before repair.
+     - the balance lines of the clock-tree log and ``make hold-table``; run r34
+   * - R26
+     - The same root net reaches 125.7 to 126.8 ps of clock transition at SS
+       at the moved macro buffers' inputs, over the 90 ps limit. The flow's
+       repair holds these pins to the 160 ps data limit, so it does not see
+       them.
+     - serious
+     - No macro clock is moved.
+     - own clock transition check at SS; run r34
+   * - R27
+     - OpenSTA's derates have no corner, so a hold repair run at the fast
+       corner's 1.08 takes 2% off the SS hold check as well. The 200 worst SS
+       hold endpoints of run r28's tree read a median 6.2 ps better, more than
+       the 5 ps repair margin.
+     - serious
+     - Hold repair keeps the session's derates, 1.10 at both corners.
+     - sign-off hold at SS; run r34
+   * - R28
+     - In the same repair, the setup guard reads the SS launch clocks 2% short:
+       ``out_tag[28]`` reads 8.79 ps of setup for 2.30 ps, and no setup repair
+       follows the last hold repair of a stage.
+     - serious
+     - As R27.
+     - sign-off setup at SS; run r34
+   * - R29
+     - The macro lead counts from the mean of all launching registers, and
+       the session table's address registers are gated and clock earlier, so
+       three of its macros still miss hold by 35 to 64 ps while the fourth
+       leads by 94 ps.
+     - minor
+     - No macro clock is moved.
+     - none needed
 
 The scan chain limit of 600 flops is withdrawn. It was set from a low flop
 count, and the frozen RTL has 10,000 flops. The 16 chains are balanced within

@@ -225,8 +225,9 @@ Every flop is swapped for the kit's SDFH scan flop at the floorplan. SDFH has
 only an inverted output, so each flop on a chain inverts the shifted data,
 and a pattern leaves ``scan_out[i]`` inverted once for each flop of chain i.
 Chains are stitched by location after the first placement, and again after
-the clock tree in the order of the leaf clock buffers, so that neighbours on
-a chain share their last clock buffer. No chain ends on a synchronizer's
+the clock tree, leaf by leaf in the order of a walk down the tree, so that
+neighbours on a chain share their last clock buffer, and the two flops of a
+link between leaves share as much of their clock path as the tree allows. No chain ends on a synchronizer's
 first stage. A chain's last flop drives its ``scan_out`` port and so counts
 as a port register, and so does its first flop, whose SI pin the
 ``scan_in`` port drives. After the clock tree each chain therefore starts and
@@ -517,7 +518,9 @@ Path                               Budget
 ================================== ==================================================
 Macro read to register             218 ps clock-to-output (230 to 250 ps with the
                                    macro derate), routing and two multiplexers
-Register to macro pins             routing and buffers only; 50 ps setup
+Register to session table pins     routing and buffers only; 50 ps setup
+Heap step logic to heap macro pins the level step's read address and write
+                                   enable, about 20 gate levels; 50 ps setup
 Heap level step                    parallel compare of at most 11 registered
                                    candidates, then a one-hot select of 42 bits
 Tag T4                             56-bit compare and 56-bit add behind a mux
@@ -560,14 +563,25 @@ count on every branch. The ``clk`` pin sits on the south edge, about 160 um
 of wire from the root, where one buffer gave 95.9 ps at the root's input at
 SS. Each macro clock pin loads 25 fF, so it gets a BUFx8 of its own, placed
 beside the nearest leaf buffer of its clock and fed from that buffer's net,
-and the macros are clocked at the registers' level of the tree.
+and the macros are clocked at the registers' level of the tree. A macro
+clocked from higher in the tree would need less hold repair at its inputs,
+but the heap macros' inputs have only 7 to 26 ps of setup at SS, and a macro
+buffer on an upper net slows that net's whole branch and its clock
+transition (design review R23 to R26), so no macro clock is moved.
 
 Each clock gate is an ICGx3 and drives the leaf buffers of its own group
 directly. The tree builder puts a root buffer beside each gate, and the
 detailed router joined most of these two-pin nets, whose pins stand about
 1 um apart, on M2 to M4, so the flow takes that buffer out after the tree is
-built. The gated registers then clock about one buffer earlier than the
-others, which the hold repair covers. No gate drives its registers itself:
+built. The gated registers would then clock about one buffer earlier than
+the ungated ones, whose tree the tree builder had balanced against the gated
+branches with a chain of delay buffers. The flow therefore takes those delay
+buffers out again, one at a time from the tree's end of the chain, while the
+mean clock arrival of a clock's ungated registers stays more than half a
+buffer's delay after that of its gated registers (fast corner, early, with
+placement parasitics). On release 1.1's placement that removes one buffer on
+each clock, and the core clock's ungated registers move from 227.6 to
+216.3 ps against 219.0 ps for the gated ones. No gate drives its registers itself:
 in run r28, 120 of the 125 gates have 16 to 64 registers below them, on two
 to eight leaf buffers, and an ICGx3 reaches 93 ps at SS on 23 fF, so with
 their wire they would break the 90 ps clock transition. The other five have
@@ -666,18 +680,28 @@ Total                                           58,704  8,613.0
 Of the 50,325 synthesized cells, 42,227 are still in the database; the flow
 removed 8,098 in its repairs. The hold buffers delay 347 scan links, one scan
 enable, 864 macro inputs, 5,421 other paths and 134 pins of both kinds. The
-macro inputs need about 50 ps of hold at every corner. On run r18's database,
-3,171 of the 4,742 buffers on other paths started at a register output. Since
-the clock gates drive their leaf buffers without a root buffer, the gated
-registers clock about one buffer earlier, and the clock tree stage ends with
-576 more cells than before (57,952 against 57,376 on the same placement). In
-the flow's sessions, which load both corners, the fast corner gets the slow
-corner's clock-path derate (1.10 for 1.08), because OpenSTA's derates have no
-corner; that makes its hold repair slightly pessimistic, by about 2% of the
-clock latency after the common point. A hold repair in a session of the fast
-corner alone would not see the setup paths at SS, so the flow keeps both
-corners in one session, and those buffers stand. Neither padding nor a cut of
-function is used to move the count.
+macro inputs need about 50 ps of hold at every corner. Every one of these
+hold buffers is a BUFx2 in RVT: the resizer takes its hold buffers from the
+least leaky Vt only, and the kit's delay cells had been freed in LVT.
+
+The flow now frees the delay cells in RVT, balances the ungated registers
+against the gated ones and takes the scan leaves in the order of the tree.
+Run r34 of that flow, signed off but not released, places 55,303 cells, of
+which 3,400 are hold cells (2,461 HB4xp67, 938 BUFx2 and one BUFx4). They
+delay 15 scan links, one scan enable, 281 macro inputs and 3,102 other
+paths. Every other row of the table above is within 25 cells of run r28's.
+The global-route stage keeps BUFx2 for its hold repair: with the delay cells
+freed there too, setup after global routing fell from -6.0 to -20.1 ps.
+
+In the flow's sessions, which load both corners, the fast corner gets the
+slow corner's clock-path derate (1.10 for 1.08), because OpenSTA's derates
+have no corner; on run r28's clock tree that adds 3.6 ps to the median hold
+miss. Setting 1.08 around the hold repair alone would also take 2% off the
+SS hold check and the setup guard inside the repair (design review R27 and
+R28), and a session with a mode for each corner needs the sign-off SDC's
+port-budget record kept by mode, so the flow keeps both corners in one
+session with 1.10. Neither padding nor a cut of function is used to move
+the count.
 
 Power and routing
 -----------------
