@@ -232,7 +232,8 @@ specification, and the test or run that covers it. No requirement was eased.
        them.
      - serious
      - No macro clock is moved.
-     - own clock transition check at SS; run r34
+     - own clock transition check at SS; in run r34 one pin is over 90 ps,
+       a leaf buffer's input on another trunk net, and no macro buffer's
    * - R27
      - OpenSTA's derates have no corner, so a hold repair run at the fast
        corner's 1.08 takes 2% off the SS hold check as well. The 200 worst SS
