@@ -180,7 +180,7 @@ an RTL change needs a reason from a report, a review or a failing test.
   corner, so its hold repair sees the slow corner's 1.10 clock derate at FF
   where sign-off uses 1.08. A session with a scene and a mode for each
   corner gives each its own derates, but it was only tried by hand: the
-  port-budget helper of the sign-off SDC would need its record of
+  port-budget procedures of the sign-off SDC would need their record of
   reference-pin input delays kept by mode.
 - The macro inputs still take about 1,200 hold cells in r34, since the
   heap macros' inputs have too little setup to clock the macros earlier.
