@@ -291,7 +291,7 @@ which sign-off reads on the routed wires as they are.
 Known weaknesses
 ----------------
 
-The README lists the known weaknesses. Those that concern you are these:
+*Known weaknesses* lists them all. Those that concern you are these:
 
 * The clock-layer check fails with 70 violations on 30 of 230 trunk nets,
   and the block places 58,704 cells against about 47,000.

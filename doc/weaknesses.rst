@@ -1,0 +1,84 @@
+Known weaknesses
+================
+
+These are the limits of wfq that its benches, checks and runs leave. The
+open items of the requirements stand in the README and in signoff/pending,
+and the attempts at them in *Runs*, section "Attempts at the open items".
+
+Bench and verification
+----------------------
+
+- Mutants that the bench does not catch: an inverted middle bit of the egress's
+  V difference, whose sign alone is used (equivalent, but the prover does not
+  always decide it in time); the macro enable in test mode; equality and order
+  bits of a few compares in the heap chain and the level-0 step, which act
+  only between near-equal tags; and ``hresp`` during a fabric reset that meets
+  the second cycle of an ERROR response.
+- Three crossing rules (the acknowledge synchronizer resetting to 1, the
+  request edge detector resetting to 1, the payload loaded only at a request's
+  start) hold by design and by the crossing check's structure, but no bench
+  run can tell them apart from the alternative, because the minimum reset
+  lengths already cover those cases.
+- The bench's exact check of V has one edge of slack, since pop edges are not
+  visible at the ports, and a REPLACE that pops one slot late would still pass
+  the 12-edge bound.
+- The heap's unit bench reads internal signals of the heap to align its
+  operations.
+
+Layout and flow
+---------------
+
+- The grid was chosen with a drop analysis in OpenROAD that was run by hand
+  and is not committed. Only sign-off's figures of runs r18, r20, r25 and
+  r28 stand for the grid. Where the fine M5 straps over a macro only partly
+  overlap one of its M4 supply pins, the grid builder places no via there
+  (311 warnings PDN-0110 in the floorplan stage), and sign-off's grid check
+  passes.
+- In release 1.1 the clock-layer check fails on 30 trunk nets whose climb
+  to M5 passes through the window of a neighbouring trunk pin and lands
+  beside its own pin. The detailed router has no per-net layer limit, so the
+  flow holds the trunks to M5 to M7 only through obstructions in a routing
+  stage of their own.
+- The trunk stage hides every other signal net by making it a special net
+  for that session, and the detailed routing of the other nets then keeps the
+  trunk wires only because the trunks have no guides there. Both rest on how
+  this OpenROAD version's detailed router treats special nets and nets with
+  wires, and a newer router may route the trunks again.
+- Hold is met by 5.0 ps at FF in release 1.1 and by 1.97 ps in r34. Flat
+  timing at a top can read hold a few ps worse than the block alone, and
+  neither margin covers it. The routed-database stage swaps Vt only on hold
+  paths under 0 ps in the flow's view. Taking them under the 5 ps margin
+  aborted the stage in OpenSTA (run r35).
+- The flow times both corners in one session, and OpenSTA's derates have no
+  corner, so its hold repair sees the slow corner's 1.10 clock derate at FF
+  where sign-off uses 1.08. A session with a scene and a mode for each
+  corner gives each its own derates, but it was only tried by hand. The
+  port-budget procedures of the sign-off SDC would need their record of
+  reference-pin input delays kept by mode.
+- The macro inputs still take about 1,200 hold cells in r34, since the
+  heap macros' inputs have too little setup to clock the macros earlier.
+- The routed-database stage changes Vt only. With resizing and buffering on,
+  its detailed routing left 504 violations after 64 passes (run r22), so
+  transitions are repaired after global routing, and the stage moves a
+  driver to a faster Vt where a pin still misses.
+
+Runs and checks
+---------------
+
+- In run r28 the clock-layer and targets checks failed before their failing
+  cases ran. Both sets of failing cases were then run by hand on r28's
+  database (``make test-check-clock-layers test-check-targets``), and each
+  failed on its bad input as it must. ``make signoff`` now runs each check's
+  failing cases as a step of its own, and in run r30 every set ran and
+  failed on its bad input.
+- The flow of the current commit is r34's (commit 58e8790). Release 1.1 is
+  commit a529870, whose flow is that of commit fbb68dd. Release 1.1 was not
+  rebuilt from commit a529870 during runs r32 to r35.
+- Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
+  routing. Only ``flow/lib/drt_trunks.tcl`` differs between the two commits,
+  and it is an input of trunk routing alone, so a clean build of fbb68dd
+  would run the same stages. That build was not made.
+- The floorplan check's scan failing cases take their flop names from the
+  last chain report, which ``make signoff`` rewrites after the clock tree, so
+  there they edit other flops than they name. In CI they edit the flops they
+  name.
