@@ -11,11 +11,11 @@ foreach corner [dict keys $kit_corners] {
   read_spef -corner $corner [file join $out route.spef]
 }
 
-# Swap Vt along the paths that miss: to SLVT on setup paths at the slow
-# corner, to RVT on hold paths at the fast corner where setup has room. The
-# Vt flavours of a cell share footprint and pins, so every wire stays as
-# routed. The resizer's own Vt move is not used, since on the routed database
-# it crashed in the global router's callback on its first swap.
+# Swap Vt along the paths under the repair margins: to SLVT on setup paths
+# at the slow corner, to RVT on hold paths at the fast corner where setup has
+# room. The Vt flavours of a cell share footprint and pins, so every wire
+# stays as routed. The resizer's own Vt move is not used, since on the routed
+# database it crashed in the global router's callback on its first swap.
 proc vt_twin {cell vt} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [get_name $cell] -> stem from] || $from eq $vt} {
     return ""
@@ -26,14 +26,23 @@ proc vt_twin {cell vt} {
 proc swap_vt_on_paths {delay scene slack vt setup_room} {
   global eco_vt_paths
 
+  # Take the pins of every path before the first slack query of a pin. That
+  # query runs a search of required times, after which the paths that
+  # find_timing_paths returned are stale, and reading the next one aborts the
+  # session.
+  set paths {}
+  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $eco_vt_paths \
+                 -slack_max $slack -sort_by_slack] {
+    lappend paths [[$end path] pins]
+  }
+
   # Collect the cells first, since a swap changes the timing graph under the
   # paths
   set names [dict create]
   set swaps {}
-  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $eco_vt_paths \
-                 -slack_max $slack -sort_by_slack] {
+  foreach path_pins $paths {
     # Leave the capturing register, whose pin comes first
-    foreach pin [lrange [[$end path] pins] 1 end] {
+    foreach pin [lrange $path_pins 1 end] {
       set inst [$pin instance]
       if {$inst eq "NULL" || [get_property $inst liberty_cell] eq "NULL"} break
       set name [get_full_name $inst]
@@ -59,7 +68,7 @@ proc swap_vt_on_paths {delay scene slack vt setup_room} {
 
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   set setup_swaps [swap_vt_on_paths max slow $eco_setup_margin SL ""]
-  set hold_swaps [swap_vt_on_paths min fast 0 R $eco_vt_setup_room]
+  set hold_swaps [swap_vt_on_paths min fast $eco_hold_margin R $eco_vt_setup_room]
   puts "eco: Vt pass $pass, $setup_swaps cells to SLVT on setup paths, $hold_swaps to RVT on hold paths"
   if {$setup_swaps + $hold_swaps == 0} break
 }
