@@ -38,6 +38,13 @@ set cts_trunk_rule clock_trunk
 set cts_trunk_pin_window 0.36
 set cts_trunk_pin_wall 0.05
 
+# Trunk detours: the trunk stage routes the trunks again alone with the
+# global router, and a trunk whose global route among the other nets is
+# longer than this ratio and length over its route alone takes the route
+# alone instead
+set cts_trunk_detour_ratio 1.2
+set cts_trunk_detour_length 10.0
+
 # Repair after the tree, and the kit's delay cells for hold. The resizer
 # takes its hold buffers from the least leaky Vt alone, so the delay cells
 # are freed in RVT. With the LVT ones freed, every one of run r28's 6,767 hold
