@@ -279,8 +279,12 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "prehold"} {
   file rename -force [file join $out cts_prehold.odb.tmp] [file join $out cts_prehold.odb]
   exit
 }
+# Repair hold, then take back the delay that no path needs
+source flow/lib/hold_recovery.tcl
+set hold_before [hold_cell_names]
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
+recover_hold_cells [new_hold_cells $hold_before] $cts_hold_margin $cts_setup_margin $cts_hold_cells
 
 # Legalize, then repair once more what legalization moved, since the hold
 # buffers land on top of each other and spread into their neighbours
@@ -289,8 +293,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
+set hold_before [hold_cell_names]
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
+recover_hold_cells [new_hold_cells $hold_before] $cts_hold_margin $cts_setup_margin $cts_hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

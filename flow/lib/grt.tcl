@@ -102,8 +102,11 @@ global_connect
 estimate_parasitics -placement
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
+source flow/lib/hold_recovery.tcl
+set hold_before [hold_cell_names]
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent $cts_hold_buffer_percent
+recover_hold_cells [new_hold_cells $hold_before] $cts_hold_margin $cts_setup_margin {}
 detailed_placement
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports grt_pre_electrical.rpt]
