@@ -693,6 +693,17 @@ paths. Every other row of the table above is within 25 cells of run r28's.
 The global-route stage keeps BUFx2 for its hold repair: with the delay cells
 freed there too, setup after global routing fell from -6.0 to -20.1 ps.
 
+The resizer fills each insertion point with its one best hold cell, an
+HB4xp67, and on run r34's routed database 1,828 of the 2,972 delayed
+endpoints would still pass with one cell fewer. After each hold repair of
+the clock-tree stage, and after the first of the global-route stage, the
+flow therefore takes out or shrinks each new hold cell, largest slack first,
+to the smallest delay cell with which its loads keep the 5 ps hold margin at
+both corners, its driver loses no hold below that margin and no setup slack
+falls below the setup margin. The routed-database stage swaps cells to RVT
+along every hold path under the same 5 ps margin, where setup has 30 ps of
+room, as it swaps them to SLVT along setup paths under theirs.
+
 In the flow's sessions, which load both corners, the fast corner gets the
 slow corner's clock-path derate (1.10 for 1.08), because OpenSTA's derates
 have no corner; on run r28's clock tree that adds 3.6 ps to the median hold
@@ -723,7 +734,18 @@ least 0.1 um past its pin, since a stack walled in closer found no legal
 landing. The obstructions
 are then removed, and the other nets are routed with their guides around the
 trunks, which keep their wires unless the router must move them to clear a
-violation. The grid
+violation.
+
+The trunks keep the guides of the global route made with every net, except
+where that route detours. Among the other nets, the global router can take a
+trunk round the tag table's macros, whose obstructions stop at M4, though M5
+and M6 over them are lightly used: in run r34 one trunk took 164.7 um where
+it takes 71.2 um alone, and its far pin read 94.8 ps of clock transition at
+SS. The trunk stage therefore routes the trunks again alone with the global
+router, on M5 to M7, and a trunk whose route among the other nets is more
+than 1.2 times and 10 um longer than its route alone takes the route alone.
+The stage writes each trunk's routed length against both global routes to
+``reports/trunk_lengths.txt``, worst ratio first, and logs the worst. The grid
 has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, with M5 straps on a
 1.08 um pitch over each macro's M4 pins, M7 straps on a 2.7 um pitch, M8 straps
 on a 5.4 um pitch, and M9 straps on a 10.8 um pitch, which are the block's
