@@ -645,53 +645,52 @@ Placed cells by origin
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements' size of about 47,000 placed cells is not met: the frozen
-RTL synthesizes to 50,325 cells, and the routed block of run r28 holds 58,704
-standard cells without its 3,490 taps. ``make count-cells`` classes each
-placed cell of the final database by where it came from; this is its table
-for run r28, which equals that of run r25.
+RTL synthesizes to 50,325 cells, and the routed block of run r39, release
+1.2, holds 54,574 standard cells without its 3,490 taps. ``make
+count-cells`` classes each placed cell of the final database by where it
+came from. The table gives run r39 and, for comparison, run r28 of release
+1.1.
 
-=============================================== ======= ========
-Origin                                          Cells   Area um2
-=============================================== ======= ========
-Synthesized logic, ingress                      2,945   510.0
-Synthesized logic, tag unit                     4,524   725.9
-Synthesized logic, heap                         31,623  4,722.2
-Synthesized logic, egress                       652     94.9
-Synthesized logic, control                      2,173   300.1
-Synthesized logic, reset synchronizers          6       1.3
-Synthesized logic feeding two or more units     304     23.0
-Scan flop swap, area over the plain flops       0       729.0
-Scan enable buffers                             468     60.3
-Scan link buffers                               422     33.3
-Clock tree buffers                              847     180.9
-Macro clock buffers                             12      2.1
-Hold buffers                                    6,767   493.3
-Port buffers                                    394     40.5
-Clock port repeaters                            2       0.5
-Tie cells                                       120     5.2
-Repair buffers of timing-driven placement       6,925   626.7
-Repair, rebuffering                             98      8.2
-Repair, long wires                              371     50.1
-Repair, load slew                               49      5.2
-Repair, cloned gates                            2       0.2
-Total                                           58,704  8,613.0
-=============================================== ======= ========
+=============================================== ======= ======== ======= ========
+Origin                                          r39              r28
+----------------------------------------------- ---------------- ----------------
+\                                               Cells   Area um2 Cells   Area um2
+=============================================== ======= ======== ======= ========
+Synthesized logic, ingress                      2,945   510.0    2,945   510.0
+Synthesized logic, tag unit                     4,524   725.9    4,524   725.9
+Synthesized logic, heap                         31,623  4,722.4  31,623  4,722.2
+Synthesized logic, egress                       652     94.9     652     94.9
+Synthesized logic, control                      2,173   300.1    2,173   300.1
+Synthesized logic, reset synchronizers          6       1.3      6       1.3
+Synthesized logic feeding two or more units     304     23.0     304     23.0
+Scan flop swap, area over the plain flops       0       729.0    0       729.0
+Scan enable buffers                             468     60.1     468     60.3
+Scan link buffers                               422     36.6     422     33.3
+Clock tree buffers                              845     180.4    847     180.9
+Macro clock buffers                             12      2.1      12      2.1
+Hold buffers                                    2,671   197.1    6,767   493.3
+Port buffers                                    394     40.5     394     40.5
+Clock port repeaters                            2       0.5      2       0.5
+Tie cells                                       120     5.2      120     5.2
+Repair buffers of timing-driven placement       6,926   626.0    6,925   626.7
+Repair, rebuffering                             100     8.6      98      8.2
+Repair, long wires                              340     46.0     371     50.1
+Repair, load slew                               46      5.3      49      5.2
+Repair, cloned gates                            1       0.1      2       0.2
+Total                                           54,574  8,315.0  58,704  8,613.0
+=============================================== ======= ======== ======= ========
 
 Of the 50,325 synthesized cells, 42,227 are still in the database; the flow
-removed 8,098 in its repairs. The hold buffers delay 347 scan links, one scan
-enable, 864 macro inputs, 5,421 other paths and 134 pins of both kinds. The
-macro inputs need about 50 ps of hold at every corner. Every one of these
-hold buffers is a BUFx2 in RVT: the resizer takes its hold buffers from the
-least leaky Vt only, and the kit's delay cells had been freed in LVT.
-
-The flow now frees the delay cells in RVT, balances the ungated registers
-against the gated ones and takes the scan leaves in the order of the tree.
-Run r34 of that flow, signed off but not released, places 55,303 cells, of
-which 3,400 are hold cells (2,461 HB4xp67, 938 BUFx2 and one BUFx4). They
-delay 15 scan links, one scan enable, 281 macro inputs and 3,102 other
-paths. Every other row of the table above is within 25 cells of run r28's.
-The global-route stage keeps BUFx2 for its hold repair: with the delay cells
-freed there too, setup after global routing fell from -6.0 to -20.1 ps.
+removed 8,098 in its repairs. In run r39 the hold cells delay 18 scan links,
+one scan enable, 253 macro inputs, 2,398 other paths and one pin of both
+kinds. The macro inputs need about 50 ps of hold at every corner. In release
+1.1 every hold cell was a BUFx2 in RVT: the resizer takes its hold buffers
+from the least leaky Vt only, and the kit's delay cells had been freed in
+LVT. The flow now frees the delay cells in RVT, balances the ungated
+registers against the gated ones and takes the scan leaves in the order of
+the tree. The global-route stage keeps BUFx2 for its hold repair: with the
+delay cells freed there too, setup after global routing fell from -6.0 to
+-20.1 ps.
 
 The resizer fills each insertion point with its one best hold cell, an
 HB4xp67, and on run r34's routed database 1,828 of the 2,972 delayed

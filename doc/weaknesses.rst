@@ -34,9 +34,10 @@ Layout and flow
   overlap one of its M4 supply pins, the grid builder places no via there
   (311 warnings PDN-0110 in the floorplan stage), and sign-off's grid check
   passes.
-- In release 1.1 the clock-layer check fails on 30 trunk nets whose climb
+- In release 1.2 the clock-layer check fails on 29 trunk nets whose climb
   to M5 passes through the window of a neighbouring trunk pin and lands
-  beside its own pin. The detailed router has no per-net layer limit, so the
+  beside its own pin. The count moves with the placement: the same flow
+  without the hold-cell recovery read 57 (run r40). The detailed router has no per-net layer limit, so the
   flow holds the trunks to M5 to M7 only through obstructions in a routing
   stage of their own.
 - The trunk stage hides every other signal net by making it a special net
@@ -44,18 +45,31 @@ Layout and flow
   trunk wires only because the trunks have no guides there. Both rest on how
   this OpenROAD version's detailed router treats special nets and nets with
   wires, and a newer router may route the trunks again.
-- Hold is met by 5.0 ps at FF in release 1.1 and by 1.97 ps in r34. Flat
-  timing at a top can read hold a few ps worse than the block alone, and
-  neither margin covers it. The routed-database stage swaps Vt only on hold
-  paths under 0 ps in the flow's view. Taking them under the 5 ps margin
-  aborted the stage in OpenSTA (run r35).
+- Hold is met by 5.62 ps at FF in release 1.2. Flat timing at a top can
+  read hold a few ps worse than the block alone, and the margin does not
+  cover it. The routed-database stage reads the pins of all its paths
+  before any slack query, because a slack query after ``find_timing_paths``
+  leaves the other paths stale and aborts OpenSTA (run r35,
+  runs/r35/repro.tcl). Where inside OpenSTA the paths are freed was not
+  traced.
+- Setup is met by 5.36 ps in release 1.2 against 10.2 ps in release 1.1.
+  The loss is the delay buffer that the balance takes out above the ungated
+  register tree, which clocks the heap registers on that tree about 19 ps
+  earlier.
+- The global router takes some trunks round the tag table's macros although
+  M5 and M6 over them are lightly used. The trunk stage routes those trunks
+  alone instead; why the global router detours was not found.
+- The hold-cell recovery judges a change by the slacks at the cell's loads
+  and its driver with placement parasitics, and the global-route stage can
+  only take out BUFx2 there, since the delay cells are not freed in it.
 - The flow times both corners in one session, and OpenSTA's derates have no
   corner, so its hold repair sees the slow corner's 1.10 clock derate at FF
   where sign-off uses 1.08. A session with a scene and a mode for each
   corner gives each its own derates, but it was only tried by hand. The
   port-budget procedures of the sign-off SDC would need their record of
   reference-pin input delays kept by mode.
-- The macro inputs still take about 1,200 hold cells in r34, since the
+- The macro inputs still have 1,172 hold cells on their worst paths in
+  release 1.2, since the
   heap macros' inputs have too little setup to clock the macros earlier.
 - The routed-database stage changes Vt only. With resizing and buffering on,
   its detailed routing left 504 violations after 64 passes (run r22), so
@@ -71,9 +85,12 @@ Runs and checks
   failed on its bad input as it must. ``make signoff`` now runs each check's
   failing cases as a step of its own, and in run r30 every set ran and
   failed on its bad input.
-- The flow of the current commit is r34's (commit 58e8790). Release 1.1 is
-  commit a529870, whose flow is that of commit fbb68dd. Release 1.1 was not
-  rebuilt from commit a529870 during runs r32 to r35.
+- The flow of the current commit is release 1.2's (commit 1587bcb).
+  Release 1.1 is commit a529870, whose flow is that of commit fbb68dd.
+  Release 1.1 was not rebuilt from commit a529870 during runs r32 to r40.
+- Release 1.2's run r39 and run r40 ran side by side on CPUs 7 to 14 and 0
+  to 6. Each stage pins its own thread count, so the split changes only
+  the run time.
 - Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
   routing. Only ``flow/lib/drt_trunks.tcl`` differs between the two commits,
   and it is an input of trunk routing alone, so a clean build of fbb68dd

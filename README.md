@@ -7,32 +7,30 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, release 1.1 (run r28), filler hidden](doc/images/route.png)
+![Routed layout of wfq, release 1.2 (run r39), filler hidden](doc/images/route.png)
 
 ## Release
 
-**Release 1.1 is the release.** It is commit a529870, built and signed off
-by run r28, and its flow, constraints and RTL are those of commit fbb68dd.
+**Release 1.2 is the release.** Its flow, constraints and RTL are those of
+commit 1587bcb, which run r39 built with `SIGNOFF_ARGS=--record make
+signoff` from a clean checkout and an empty build folder, not moved during
+the run. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in both modes
+at every corner, with the aged derates and the die-area goal, and so does
+`signoff run signoff/wfq.toml --release`. The commits after 1587bcb change
+only records and documents. The figures below are r39's unless a row says
+otherwise.
 
-This commit is not a release. Its flow is that of commit 58e8790, on which
-run r34 ran, and differs from release 1.1's in the clock-tree stage: the
-kit's delay cells serve as hold buffers, delay buffers above the ungated
-register trees are taken out to balance them against the gated ones, and the
-scan chains take the leaves in the order of the clock tree. The commits after
-58e8790 add records and documents, and a change to the routed-database stage
-that run r35 showed to abort and that is reverted.
+Against release 1.1, release 1.2 takes the kit's delay cells as hold cells,
+balances the ungated register trees against the gated ones, orders the scan
+leaves down the clock tree, takes out or shrinks every hold cell that no
+path needs, routes a trunk alone where its global route detours, and swaps
+Vt along hold paths under the 5 ps margin on the routed database. It places
+54,574 cells with 2,671 hold cells (release 1.1: 58,704 and 6,767) at
+78.97 mW (79.09), with setup +5.36 ps (+10.2) and hold +5.62 ps (+5.0). The
+setup loss is traced in [runs/runs.rst](runs/runs.rst), "r36 to r40".
 
-**Run r34 is signed off but not released.** r34 built commit 58e8790 with
-`SIGNOFF_ARGS=--record make signoff` from a clean checkout and an empty build
-folder. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in both modes at
-every corner, with the aged derates and the die-area goal, and so does
-`signoff run signoff/wfq.toml --release`. It places 55,303 cells with 3,400
-hold cells (release 1.1: 58,704 and 6,767), at 79.04 mW (79.09), but its
-margins are smaller: setup +5.5 ps (+10.2) and hold +1.97 ps (+5.0). A
-release must keep release 1.1's margins, or trace each loss and stay above
-+5 ps of setup and +2 ps of hold, and every own check that passes in release
-1.1 must pass. Hold misses that bar by 0.03 ps, and one clock pin misses the
-90 ps transition target that release 1.1 meets, so release 1.1 stays.
+Release 1.1 stays buildable from commit a529870; it was not rebuilt in this
+round.
 
 Every release and every signed-off flow that was not released is named by
 its commit on main. The run of a release built the flow commit given beside
@@ -45,63 +43,56 @@ the flow, the constraints or the RTL.
 | 1.1 | a529870 | r28, fbb68dd | SIGNOFF PASS, `--release` PASS | clock trunks routed first and alone, which changes the detailed routing and the Vt swaps after it: 70 clock-layer violations, setup +10.2 ps, hold +5.0 ps |
 | not released | 1d6fa76 | r30, 1d6fa76 | SIGNOFF PASS, `--release` PASS; not released for setup +5.7 ps, hold +1.6 ps and 16 clock pins over 90 ps | trunk buffers with their pins 0.24 um apart, trunk cells padded, spread and kept off the M5 straps: 44 clock-layer violations |
 | not released | 58e8790 | r34, 58e8790 | SIGNOFF PASS, `--release` PASS; not released for hold +1.97 ps and one clock pin at 94.8 ps | hold repair at its causes: 3,400 hold cells, 55,303 placed cells, 57 clock-layer violations |
-| 1.2 | (pending) | (pending) | (pending) | (pending) |
+| not released | 379907d | r40, 379907d | SIGNOFF PASS; not released, since release 1.2 has fewer cells | r34's flow with the routed-stage hold swaps and the trunk detour rule: hold +5.47 ps, clock transition 88.7 ps, 57 clock-layer violations |
+| 1.2 | RELEASE_COMMIT | r39, 1587bcb | SIGNOFF PASS, `--release` PASS | r40's flow with the hold-cell recovery: 2,671 hold cells, 54,574 placed cells, setup +5.36 ps, hold +5.62 ps, 64 clock-layer violations |
 
 ## Targets and results
 
-Figures come from run r28, release 1.1 (RTL of commit c9f7852, `make
-signoff` on a clean checkout, flow of commit fbb68dd): the sign-off report
-where the row says sign-off, the project's own checks where it says own
-check. Status is release 1.1's. The column r34 gives run r34 of this
-commit's flow (commit 58e8790, signed off, not released), read the same
-way. Power, IR drop and the macros' timing at
-SS and FF rest on the macros' typical-only views and the specification's
-macro powers, so they are estimates. The runs are in
-[runs/runs.rst](runs/runs.rst).
+Figures come from run r39, release 1.2 (RTL of commit c9f7852, `make
+signoff` on a clean checkout of commit 1587bcb): the sign-off report where
+the row says sign-off, the project's own checks where it says own check.
+Power, IR drop and the macros' timing at SS and FF rest on the macros'
+typical-only views and the specification's macro powers, so they are
+estimates. The runs are in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Status | Source | r34 |
-|---|---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup +10.2 ps, the worse of both modes, after Vt swaps on the routed database (before them -31.0 ps) | closed | r28 sign-off | +5.5 ps (before the Vt swaps -29.9 ps) |
-| Hold at SS, TT and FF | no violation | +5.0 ps, at FF, the worst of all corners | closed | r28 sign-off | +1.97 ps, at FF |
-| Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload | 425.17 |
-| Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure | 8 edges |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r28 sign-off | 50,325 |
-| Placed cells | about 47,000 | 58,704 without the 3,490 taps; hold buffers (6,767) and the placement's repair buffers (6,925) add most; the table by origin is in the specification | open | r28 own check | 55,303 (hold cells 3,400) |
-| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r28 sign-off goal, own check | same |
-| SLVT share | at most 32% | 9.8% | closed | r28 own check | 10.5% |
-| Global route overflow, routing | none | overflow 0; 0 violations after 14 passes; 0 opens, 0 shorts | closed | r28 flow, r28 sign-off | overflow 0; 0 violations after 9 passes |
-| DRC, LVS | clean | pass | closed | r28 sign-off | pass |
-| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r28 own check | pass |
-| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r28 own check | pass |
-| Data transition | 160 ps | worst 155.2 ps at SS, 134.4 ps at TT, 138.8 ps at FF | closed | r28 sign-off | 156.0 ps at SS, 148.4 ps at TT, 146.7 ps at FF |
-| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.8 ps at the register and macro pins; TT 34.1 ps | closed | r28 own check, sign-off | 94.8 ps at SS at `clkbuf_leaf_13_clk/A`, one pin over 90 ps, a miss; 58.5 ps at the register and macro pins; TT not read |
-| Port-register skew, core clock | 58.8 ps | 19.2 ps at SS | closed | r28 sign-off | 12.2 ps |
-| Port buffers | a buffer at every port | pass | closed | r28 sign-off | pass |
-| Clock trunks on M5 to M7 | 0 violations | 70 violations on 30 of 230 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (r25: 350 on 134; r20: 511 on 224 of 355) | open | r28 own check | 57 violations on 28 of 228 trunk nets |
-| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r28 sign-off | VDD 1.35%, VSS 1.31% |
-| Power | from the workload | 79.09 mW at TT (estimate) | for the record | r28 sign-off | 79.04 mW |
-| Bench, coverage, mutants | pass | pass | closed | sign-off, run function | pass |
+| Target | Specification | Measured | Status | Source |
+|---|---|---|---|---|
+| Core clock at SS, aged | 1.176 ns | setup +5.36 ps, the worse of both modes, after Vt swaps on the routed database (before them -16.4 ps) | closed | r39 sign-off |
+| Hold at SS, TT and FF | no violation | +5.62 ps, at FF, the worst of all corners | closed | r39 sign-off |
+| Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
+| Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r39 sign-off |
+| Placed cells | about 47,000 | 54,574 without the 3,490 taps; the placement's repair buffers (6,926) and the hold cells (2,671) add most; the table by origin is in the specification | open | r39 own check |
+| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r39 sign-off goal, own check |
+| SLVT share | at most 32% | 10.4% | closed | r39 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 7 passes; 0 opens, 0 shorts | closed | r39 flow, r39 sign-off |
+| DRC, LVS | clean | pass | closed | r39 sign-off |
+| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r39 own check |
+| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r39 own check |
+| Data transition | 160 ps | worst 147.9 ps at SS, 143.4 ps at TT, 148.8 ps at FF | closed | r39 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.4 ps at the register and macro pins; TT 42.4 ps | closed | r39 own check, sign-off |
+| Port-register skew, core clock | 58.8 ps | 9.4 ps at SS | closed | r39 sign-off |
+| Port buffers | a buffer at every port | pass | closed | r39 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 64 violations on 29 of 229 trunk nets: wire or vias on M2 to M4 beyond the 0.384 um window at their pins (release 1.1: 70 on 30; r40: 57 on 28) | open | r39 own check |
+| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r39 sign-off |
+| Power | from the workload | 78.97 mW at TT (estimate) | for the record | r39 sign-off |
+| Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
 
 ## What is open
 
 Two items of the requirements stay open, both judged by the project's own
 checks and listed in [signoff/pending](signoff/pending):
 
-- the clock-layer check reads 70 violations on 30 of 230 trunk nets in
-  release 1.1, not 0 (r34: 57 on 28 of 228); the best figure so far is 44 on
-  17, from run r30 (commit 1d6fa76), which is not released;
-- release 1.1 places 58,704 standard cells, against about 47,000; r34
-  places 55,303, with 3,400 hold cells.
+- the clock-layer check reads 64 violations on 29 of 229 trunk nets, not 0;
+  the best figure so far is 44 on 17, from run r30 (commit 1d6fa76), which
+  is not released, and r40 without the hold-cell recovery reads 57;
+- the block places 54,574 standard cells, against about 47,000.
 
 The release bars cover sign-off's checks only; the two items above are the
-project's own checks and stay open. r34 also misses the clock transition
-target at one pin (94.8 ps at SS against 90 ps, on a trunk net that the
-trunk stage routed with a detour on M5). Its hold miss is one
-ungated-to-ungated path of the heap across two branches of the register
-tree, with no hold cell, which the routed-database stage read at +0.1 ps
-with the flow's derates and left, since that stage repairs hold only below
-0 ps. Both losses are traced in [runs/runs.rst](runs/runs.rst), "r32 to
-r35".
+project's own checks and stay open. The clock-layer count of release 1.2 is
+above r40's 57, because the recovery changes which trunk pins the last
+legalization puts beside another net's pin or a strap; that is told in
+[runs/runs.rst](runs/runs.rst), "r36 to r40".
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
@@ -145,7 +136,7 @@ Other targets:
 |---|---|
 | `make model` | the tag and heap reference models against a plain priority queue |
 | `make bench` | the top-level bench on the RTL through `signoff` |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone and writes `reports/trunk_lengths.txt`, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/views` (LEF, Liberty and SPEF for SS and FF, netlists, SDC of each mode, GDS) |
 | `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own |
 | `make check-floorplan`, `test-check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains, and its failing cases |
