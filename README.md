@@ -44,7 +44,7 @@ the flow, the constraints or the RTL.
 | not released | 1d6fa76 | r30, 1d6fa76 | SIGNOFF PASS, `--release` PASS; not released for setup +5.7 ps, hold +1.6 ps and 16 clock pins over 90 ps | trunk buffers with their pins 0.24 um apart, trunk cells padded, spread and kept off the M5 straps: 44 clock-layer violations |
 | not released | 58e8790 | r34, 58e8790 | SIGNOFF PASS, `--release` PASS; not released for hold +1.97 ps and one clock pin at 94.8 ps | hold repair at its causes: 3,400 hold cells, 55,303 placed cells, 57 clock-layer violations |
 | not released | 379907d | r40, 379907d | SIGNOFF PASS; not released, since release 1.2 has fewer cells | r34's flow with the routed-stage hold swaps and the trunk detour rule: hold +5.47 ps, clock transition 88.7 ps, 57 clock-layer violations |
-| 1.2 | RELEASE_COMMIT | r39, 1587bcb | SIGNOFF PASS, `--release` PASS | r40's flow with the hold-cell recovery: 2,671 hold cells, 54,574 placed cells, setup +5.36 ps, hold +5.62 ps, 64 clock-layer violations |
+| 1.2 | 1587bcb | r39, 1587bcb | SIGNOFF PASS, `--release` PASS | r40's flow with the hold-cell recovery: 2,671 hold cells, 54,574 placed cells, setup +5.36 ps, hold +5.62 ps, 64 clock-layer violations |
 
 ## Targets and results
 
@@ -90,8 +90,10 @@ checks and listed in [signoff/pending](signoff/pending):
 
 The release bars cover sign-off's checks only; the two items above are the
 project's own checks and stay open. The clock-layer count of release 1.2 is
-above r40's 57, because the recovery changes which trunk pins the last
-legalization puts beside another net's pin or a strap; that is told in
+above r40's 57 and so misses this round's aim of not exceeding run r34's
+57. The recovery changes the placement, and with it which trunk pins the
+last legalization puts beside another net's pin or a strap, as the failing
+nets of both runs show; that was not traced pin by pin, and it is told in
 [runs/runs.rst](runs/runs.rst), "r36 to r40".
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
