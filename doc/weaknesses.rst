@@ -37,8 +37,8 @@ Layout and flow
 - In release 1.2 the clock-layer check fails on 29 trunk nets whose climb
   to M5 passes through the window of a neighbouring trunk pin and lands
   beside its own pin. The count moves with the global route of the other
-  nets: the same flow without the hold-cell recovery, with the same trunk
-  pins, read 57 (run r40). The detailed router has no per-net layer limit, so the
+  nets and with the cells around the trunk pins: the same flow without the
+  hold-cell recovery, with the same trunk pins, read 57 (run r40). The detailed router has no per-net layer limit, so the
   flow holds the trunks to M5 to M7 only through obstructions in a routing
   stage of their own.
 - The trunk stage hides every other signal net by making it a special net

@@ -91,10 +91,10 @@ checks and listed in [signoff/pending](signoff/pending):
 The release bars cover sign-off's checks only; the two items above are the
 project's own checks and stay open. The clock-layer count of release 1.2 is
 above r40's 57 and so misses this round's aim of not exceeding run r34's
-57. The trunk pins stand where they stand in r40, but the recovery's cells
-change the global route that guides the trunk stage, and most nets that
-fail in only one of the two runs have different guides in the other; that
-is told in [runs/runs.rst](runs/runs.rst), "r36 to r40".
+57. The trunk pins stand where they stand in r40, but the recovery changes
+the cells around them and the global route that guides the trunk stage, and
+the count moves with both (run r41); that is told in
+[runs/runs.rst](runs/runs.rst), "r36 to r40".
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
