@@ -730,7 +730,16 @@ in a window of 0.36 um around each trunk pin, so each trunk pin must climb to
 M5 inside its window. Where two trunk pins stand closer than two windows,
 each window ends 0.025 um short of the middle between them, but reaches at
 least 0.1 um past its pin, since a stack walled in closer found no legal
-landing. The obstructions
+landing. A trunk can still drop below M5 inside the window of another net's
+pin: the other pin of its own buffer or clock gate, 0.12 um away, whose
+window overlaps its own, or a pin that it passes over. After the first
+routing the stage therefore finds each trunk with a wire or via on M2 to M4
+farther than the clock-layer rule's 0.384 um from its own pins, and routes
+those again in rounds, up to four routings in all, each round in a session
+of its own. A round takes a batch of them whose pins stand at least 1 um
+apart, and opens only the windows of their own pins. The other trunks keep
+their wires, and their shapes on M2 to M4 stand in holes of the obstructions
+that reach 0.1 um past them, too narrow for another wire on M4. The obstructions
 are then removed, and the other nets are routed with their guides around the
 trunks, which keep their wires unless the router must move them to clear a
 violation.
@@ -743,8 +752,10 @@ it takes 71.2 um alone, and its far pin read 94.8 ps of clock transition at
 SS. The trunk stage therefore routes the trunks again alone with the global
 router, on M5 to M7, and a trunk whose route among the other nets is more
 than 1.2 times and 10 um longer than its route alone takes the route alone.
-The stage writes each trunk's routed length against both global routes to
-``reports/trunk_lengths.txt``, worst ratio first, and logs the worst. The grid
+The stage writes each trunk's routed length after the first routing against
+both global routes to ``reports/trunk_lengths.txt``, worst ratio first, and
+logs the worst; each repair round logs the routed length of the nets that it
+routes again against their guides. The grid
 has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, with M5 straps on a
 1.08 um pitch over each macro's M4 pins, M7 straps on a 2.7 um pitch, M8 straps
 on a 5.4 um pitch, and M9 straps on a 10.8 um pitch, which are the block's

@@ -82,11 +82,15 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 
 # Detailed routing of the clock trunks, alone
 $(FLOW_BUILD)/trunks.stamp: $(FLOW_BUILD)/grt.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/grt.odb flow/lib/drt_trunks.tcl flow/lib/clocks.tcl flow/wfq/longlife_grade.tcl $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/grt.odb flow/lib/drt_trunks.tcl flow/lib/drt_trunks_round.tcl flow/lib/trunks.tcl \
+	  flow/lib/trunk_rounds.sh flow/lib/clocks.tcl flow/wfq/longlife_grade.tcl $(FLOW_BACKEND)
 
+# The first routing, then repair rounds, each in a session of its own
 $(FLOW_BUILD)/trunks.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/trunks.stamp
+	@rm -f $(FLOW_BUILD)/trunks_*.odb $(FLOW_BUILD)/trunks_*.log
 	@$(FLOW_LOG) "trunk routing" $(FLOW_BUILD)/trunks.log $(FLOW_OPENROAD) flow/lib/drt_trunks.tcl
 	@grep '^drt_trunks:' $(FLOW_BUILD)/trunks.log
+	@sh flow/lib/trunk_rounds.sh $(FLOW_BUILD) $(FLOW_OPENROAD)
 
 # Detailed routing of the other nets
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/trunks.odb flow-force

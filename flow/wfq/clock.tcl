@@ -38,6 +38,24 @@ set cts_trunk_rule clock_trunk
 set cts_trunk_pin_window 0.36
 set cts_trunk_pin_wall 0.05
 
+# Trunk repair rounds: after the first routing, the trunks that still leave
+# the trunk layers beyond the clock-layer rule's window of their own pins
+# are routed again in batches, with only their own pins' windows open, up to
+# this many routings in all. Nets of one batch have no pins within the batch
+# gap of each other. The other trunks' shapes on M2 to M4 stand in holes of
+# the obstructions that reach this clearance past them. An obstruction is
+# wide metal, so a wire keeps 0.072 um from it on M4, with a 0.048 um
+# end-of-line keep-out: at 0.04 um the held trunks met 32,387 spacing,
+# keep-out and short violations in the trial on run r39's trunks. Along the
+# layer's direction a hole also reaches a minimum-area patch's length
+# (drt_trunks_round.tcl). A wire of another net needs 0.12 um beside a
+# held M4 shape (0.024 um spacing, 0.024 um width and 0.072 um), so 0.1 um
+# lets none pass on M4. On M2 and M3 one could pass (0.054 um), but only from
+# its own pin's window, since the M4 holes bar the way down from M5.
+set cts_trunk_rounds 4
+set cts_trunk_batch_gap 1.0
+set cts_trunk_hole_clearance 0.1
+
 # Trunk detours: the trunk stage routes the trunks again alone with the
 # global router, and a trunk whose global route among the other nets is
 # longer than this ratio and length over its route alone takes the route
