@@ -34,13 +34,19 @@ Layout and flow
   overlap one of its M4 supply pins, the grid builder places no via there
   (311 warnings PDN-0110 in the floorplan stage), and sign-off's grid check
   passes.
-- In release 1.2 the clock-layer check fails on 29 trunk nets whose climb
-  to M5 passes through the window of a neighbouring trunk pin and lands
-  beside its own pin. The count moves with the global route of the other
-  nets and with the cells around the trunk pins: the same flow without the
-  hold-cell recovery, with the same trunk pins, read 57 (run r40). The detailed router has no per-net layer limit, so the
-  flow holds the trunks to M5 to M7 only through obstructions in a routing
-  stage of their own.
+- The trunk stage's repair rounds route again only the trunks that stray
+  below M5 beyond the rule's window, in batches whose pins stand 1 um
+  apart, and stop after four routings in all; a stray trunk whose pins
+  stand near other strays' in every round is never routed again. Each
+  round is a session of its own, since a second ``detailed_route`` in one
+  session kept the first one's obstructions, and each takes 12 to 17
+  minutes on 8 threads, most of it the router's passes over the whole die.
+  The holes round the held trunks rest on the kit's spacing and
+  minimum-area rules as this router applies them to obstructions; a held
+  trunk's wire that the holes miss shows as a routing violation of the
+  round. The detailed router has no per-net layer limit, so the flow holds
+  the trunks to M5 to M7 only through obstructions in routing stages of
+  their own.
 - The trunk stage hides every other signal net by making it a special net
   for that session, and the detailed routing of the other nets then keeps the
   trunk wires only because the trunks have no guides there. Both rest on how
@@ -53,10 +59,14 @@ Layout and flow
   leaves the other paths stale and aborts OpenSTA (run r35,
   runs/r35/repro.tcl). Where inside OpenSTA the paths are freed was not
   traced.
-- Setup is met by 5.36 ps in release 1.2 against 10.2 ps in release 1.1.
-  The loss is the delay buffer that the balance takes out above the ungated
-  register tree, which clocks the heap registers on that tree about 19 ps
-  earlier.
+- Setup is met by 5.70 ps in release 1.2 (5.36 ps in run r39) against
+  10.2 ps in release 1.1. The loss was traced in r39: the delay buffer that
+  the balance takes out above the ungated register tree clocks the heap
+  registers on that tree about 19 ps earlier. r43's own worst paths were
+  not traced again.
+- The worst data transition at FF is 157.5 ps in release 1.2 (run r43),
+  3 ps under the 160 ps limit, at a scan-enable pin; r39 read 148.8 ps.
+  The change was not traced.
 - The global router takes some trunks round the tag table's macros although
   M5 and M6 over them are lightly used. The trunk stage routes those trunks
   alone instead; why the global router detours was not found.
@@ -86,12 +96,12 @@ Runs and checks
   failed on its bad input as it must. ``make signoff`` now runs each check's
   failing cases as a step of its own, and in run r30 every set ran and
   failed on its bad input.
-- The flow of the current commit is release 1.2's (commit 1587bcb).
+- The flow of the current commit is release 1.2's (commit 3d95e64).
   Release 1.1 is commit a529870, whose flow is that of commit fbb68dd.
-  Release 1.1 was not rebuilt from commit a529870 during runs r32 to r40.
-- Release 1.2's run r39 and run r40 ran side by side on CPUs 7 to 14 and 0
-  to 6. Each stage pins its own thread count, so the split changes only
-  the run time.
+  Release 1.1 was not rebuilt from commit a529870 during runs r32 to r43.
+- Release 1.2's run r43 ran on CPUs 0 to 7, r39 and r40 side by side on
+  CPUs 7 to 14 and 0 to 6. Each stage pins its own thread count, so the
+  split changes only the run time.
 - Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
   routing. Only ``flow/lib/drt_trunks.tcl`` differs between the two commits,
   and it is an input of trunk routing alone, so a clean build of fbb68dd
