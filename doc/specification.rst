@@ -736,11 +736,17 @@ pin: the other pin of its own buffer or clock gate, 0.12 um away, whose
 window overlaps its own, or a pin that it passes over. After the first
 routing the stage therefore finds each trunk with a wire or via on M2 to M4
 farther than the clock-layer rule's 0.384 um from its own pins, and routes
-those again in rounds, up to four routings in all, each round in a session
-of its own. A round takes a batch of them whose pins stand at least 1 um
-apart, and opens only the windows of their own pins. The other trunks keep
-their wires, and their shapes on M2 to M4 stand in holes of the obstructions
-that reach 0.1 um past them, too narrow for another wire on M4. The obstructions
+those again in repair rounds, each in a session of its own. A round takes a
+batch of them whose pins stand at least 0.77 um apart (two windows and the
+wall), and opens only the windows of their own pins. It closes M2 to M4
+only within 8 gcells of the batch's guides, one gcell more than a router
+worker spans, since the router's passes over the rest of the die then
+cost less. The other trunks keep their wires, and their shapes on M2 to M4
+stand in holes of the obstructions that reach 0.1 um past them, too narrow
+for another wire on M4. The rounds go on until no trunk strays, or until a
+round brings none of its batch back to M5 to M7. Since the other trunks
+keep their wires, no round adds a stray net, so the rounds end after at
+most as many repairs as the first routing left stray nets. The obstructions
 are then removed, and the other nets are routed with their guides around the
 trunks, which keep their wires unless the router must move them to clear a
 violation.

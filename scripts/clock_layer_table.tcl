@@ -1,17 +1,11 @@
 # Clock-layer violation table
-#
-# Lists, for each trunk net whose wire leaves the trunk layers outside the
-# clock-layer check's pin window, the pin that the stray shapes stand
-# nearest, the nearest trunk pin of another net or of the same cell, the gap
-# between the two, and what stands over the pin on M5. It reads the same
-# database as the clock-layer check and judges shapes by the same window, so
-# that its nets are the check's. It is a diagnosis aid and passes nothing.
 
 source flow/lib/clocks.tcl
 set out build/flow
 if {[info exists ::env(FLOW_BUILD)]} {
   set out $::env(FLOW_BUILD)
 }
+# Read the database that the clock-layer check reads
 set routed_db [file join $out route.odb]
 if {[info exists ::env(CHECK_DB)]} {
   set routed_db $::env(CHECK_DB)
@@ -69,7 +63,8 @@ proc gap {a b} {
   return [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1), max($by0 - $ay1, $ay0 - $by1))}]
 }
 
-# Stray shapes of a net, as the clock-layer check finds them
+# Find a net's stray shapes with the clock-layer check's window, so that the
+# table lists the check's nets
 proc strays {net boxes} {
   global window trunk_bottom trunk_top
   set found {}
@@ -127,6 +122,10 @@ proc strays {net boxes} {
   return $found
 }
 
+# List each failing trunk net with the pin its stray shapes stand nearest,
+# the nearest trunk pin of another net or of the same cell, the gap between
+# them and what stands over the pin on M5. The table is a diagnosis aid and
+# passes or fails nothing.
 puts [join {net layers pin master other_pin other_master other_net gap_um strap_gap_um via45_from_pin_um window_um close_pins} "\t"]
 set rows 0
 foreach net $trunk_nets {

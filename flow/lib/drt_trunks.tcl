@@ -1,7 +1,4 @@
 # Detailed routing of the clock trunks, first routing
-#
-# Writes trunks_1.odb, which flow/lib/trunk_rounds.sh hands to the repair
-# rounds of flow/lib/drt_trunks_round.tcl.
 
 source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl

@@ -1,27 +1,4 @@
 # Detailed routing of the clock trunks, one repair round
-#
-# Routes again the trunks that leave the trunk layers beyond the clock-layer
-# rule's window of their own pins. In runs r28 to r39 most of them had
-# dropped to M4 or M2 inside the window of another net's pin: a pin of the
-# same buffer or clock gate 0.12 um away, whose window overlaps theirs by the
-# wall rule, or a pin that the trunk passes over. A round routes a batch of
-# those nets with only their own pins' windows open. The other trunks keep
-# their wires as routed, since they have no guides, and their shapes on the
-# closed layers stand in holes of the obstructions, too narrow for another
-# wire. Nets of one batch have no pins within the batch gap of each other.
-#
-# Each round is a session of its own: a second detailed_route in one session
-# kept the first one's obstructions. In the trial on run r39's trunks, three
-# rounds in one session routed the batch again with the obstructions of the
-# first routing (its log read the first routing's 41,016 blockages, not the
-# round's 56,973) and left the same wires.
-#
-# TRUNK_ROUND is the round's number, 2 for the first repair. A round reads
-# trunks_N.odb of the round before it, where the first routing's is
-# trunks_1.odb, and writes its own. A round with no stray trunk, or past the
-# last routing that cts_trunk_rounds allows, logs the count, prints
-# "drt_trunks: done" and writes nothing. flow/lib/trunk_rounds.sh runs the
-# rounds.
 
 source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl
@@ -32,18 +9,46 @@ source flow/lib/trunks.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
+file mkdir $reports
+
+# Read the database of the round before, trunks_1.odb after the first
+# routing. Each round runs in a session of its own (flow/lib/trunk_rounds.sh),
+# because a second detailed_route in one session keeps the first one's
+# obstructions. In the trial on run r39's trunks, three rounds in one session
+# read the first routing's 41,016 blockages, not the round's 56,973, and left
+# the same wires.
 set round $::env(TRUNK_ROUND)
 if {![string is integer -strict $round] || $round < 2} {
   error "drt_trunks: TRUNK_ROUND is $round, not a round from 2 on"
 }
-
 read_db [file join $out trunks_[expr {$round - 1}].odb]
 trunk_setup
 set strays [stray_nets $trunk_nets]
 log_strays $strays "after [expr {$round - 1}] routings"
-if {[llength $strays] == 0 || $round > $cts_trunk_rounds} {
-  puts "drt_trunks: done, [llength $strays] stray trunk nets after [expr {$round - 1}] routings"
+if {[llength $strays] == 0} {
+  puts "drt_trunks: done, no stray trunk nets after [expr {$round - 1}] routings"
   exit
+}
+
+# Stop when the round before brought none of its batch back to the trunk
+# layers. The other trunks keep their wires, so no round adds a stray net;
+# with this stop the rounds end after at most as many repairs as the first
+# routing left stray nets.
+set stray_names [dict create]
+foreach net $strays {
+  dict set stray_names [$net getName] 1
+}
+set last_batch [file join $out trunks_[expr {$round - 1}].batch]
+if {$round > 2} {
+  set channel [open $last_batch]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set back [llength [lmap name $names {expr {[dict exists $stray_names $name] ? [continue] : $name}}]]
+  if {$back == 0} {
+    puts "drt_trunks: done, round [expr {$round - 1}] brought none of its [llength $names] trunk nets back to\
+      the trunk layers, [llength $strays] stray trunk nets left"
+    exit
+  }
 }
 
 # Take a batch of the stray nets, in name order, whose pins stand no closer
@@ -69,10 +74,13 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     lappend taken {*}$pins
   }
 }
+set channel [open [file join $out trunks_$round.batch] w]
+puts $channel [join [lmap net $batch {$net getName}] \n]
+close $channel
 
 # Take the batch's wires off, keeping their guides. Keep the other trunks'
 # wires without guides, and leave holes round their shapes on the closed
-# layers.
+# layers, where they stand among the obstructions.
 set in_batch [dict create]
 foreach net $batch {
   dict set in_batch [$net getName] 1
@@ -114,10 +122,24 @@ foreach net $trunk_nets {
     dict lappend holes $level [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
   }
 }
+
+# Close the lower layers only within the round reach of the batch's guides,
+# outside the batch's pin windows and the holes. The router's search and
+# repair passes over the whole die however few nets it routes, and with the
+# whole die closed each of its first two passes took over 6 minutes in run
+# r43's rounds.
 set windows [pin_windows $batch $all_pins]
-set obstructions [close_layers $windows $holes]
-puts "drt_trunks: round $round routes [llength $batch] trunk nets again, [llength $windows] pin windows,\
-  [llength $obstructions] obstructions[join [linsert [lmap net $batch {$net getName}] 0 {}] {, }]"
+set areas [guide_areas $batch $round_reach]
+set obstructions [close_layers $windows $holes $areas]
+set closed 0
+foreach area $areas {
+  lassign $area x0 y0 x1 y1
+  set closed [expr {$closed + double($x1 - $x0) * ($y1 - $y0)}]
+}
+set die [$block getDieArea]
+puts [format "drt_trunks: round %d routes %d trunk nets again, %d pin windows, %d obstructions in %d areas over %.0f%% of the die%s" \
+  $round [llength $batch] [llength $windows] [llength $obstructions] [llength $areas] \
+  [expr {100.0 * $closed / ([$die dx] * double([$die dy]))}] [join [linsert [lmap net $batch {$net getName}] 0 {}] {, }]]
 set_routing_layers -signal [join $route_signal_layers -]
 detailed_route -output_drc [file join $reports drt_trunks_violations_$round.rpt] -verbose 1
 

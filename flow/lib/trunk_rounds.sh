@@ -1,16 +1,14 @@
 #!/bin/sh
 # Trunk repair rounds
-#
 # Usage: trunk_rounds.sh BUILD OPENROAD-COMMAND...
-# Runs flow/lib/drt_trunks_round.tcl once a round, each round in a session of
-# its own, from round 2 until a round's log says "drt_trunks: done", and
-# then copies the last database written to BUILD/trunks.odb.
 set -e
 build=$1
 shift
 round=2
 last=$build/trunks_1.odb
 test -f "$last" || { echo "trunk rounds: no $last"; exit 1; }
+# Run each round in a session of its own until one says it is done, then
+# take the last database written
 while :; do
   log=$build/trunks_$round.log
   TRUNK_ROUND=$round sh flow/lib/run.sh "trunk routing, round $round" "$log" "$@" flow/lib/drt_trunks_round.tcl

@@ -204,11 +204,23 @@ proc pin_windows {nets all_pins} {
   return $windows
 }
 
-# Cover the die outside the given openings, in bands between opening edges
-proc blockages_outside {openings} {
+# Cover an area, the die by default, outside the given openings, in bands
+# between opening edges
+proc blockages_outside {openings {area {}}} {
   global block
-  set die [$block getDieArea]
-  set edges [list [$die yMin] [$die yMax]]
+  if {$area eq {}} {
+    set die [$block getDieArea]
+    set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
+  lassign $area ax0 ay0 ax1 ay1
+  set inside {}
+  foreach opening $openings {
+    lassign $opening x0 y0 x1 y1
+    if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} continue
+    lappend inside [list [expr {max($x0, $ax0)}] [expr {max($y0, $ay0)}] [expr {min($x1, $ax1)}] [expr {min($y1, $ay1)}]]
+  }
+  set openings $inside
+  set edges [list $ay0 $ay1]
   foreach opening $openings {
     lappend edges [lindex $opening 1] [lindex $opening 3]
   }
@@ -219,7 +231,7 @@ proc blockages_outside {openings} {
   set active {}
   set blockages {}
   foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
-    if {$low < [$die yMin] || $high > [$die yMax]} continue
+    if {$low < $ay0 || $high > $ay1} continue
     while {$next < $count && [lindex $openings $next 1] <= $low} {
       lappend active [lindex $openings $next]
       incr next
@@ -235,7 +247,7 @@ proc blockages_outside {openings} {
       }
     }
     set active $kept
-    set x [$die xMin]
+    set x $ax0
     foreach span [lsort -integer -index 0 $spans] {
       lassign $span x0 x1
       if {$x0 > $x} {
@@ -243,16 +255,83 @@ proc blockages_outside {openings} {
       }
       set x [expr {max($x, $x1)}]
     }
-    if {$x < [$die xMax]} {
-      lappend blockages [list $x $low [$die xMax] $high]
+    if {$x < $ax1} {
+      lappend blockages [list $x $low $ax1 $high]
     }
   }
   return $blockages
 }
 
-# Close the lower layers outside the windows, and outside the holes that a
-# layer's list in holes gives
-proc close_layers {windows holes} {
+# Find the gcells within the given number of gcells of the nets' guides, as
+# rectangles that don't overlap: runs of gcells along each gcell row, with
+# equal runs of the rows above joined to them
+proc guide_areas {nets reach} {
+  global block
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set columns [llength $xs]
+  set rows [llength $ys]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set marked [dict create]
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set ix0 [expr {max(0, [lsearch -bisect -integer $xs [$box xMin]] - $reach)}]
+      set iy0 [expr {max(0, [lsearch -bisect -integer $ys [$box yMin]] - $reach)}]
+      set ix1 [expr {min($columns - 1, [lsearch -bisect -integer $xs [expr {[$box xMax] - 1}]] + $reach)}]
+      set iy1 [expr {min($rows - 1, [lsearch -bisect -integer $ys [expr {[$box yMax] - 1}]] + $reach)}]
+      for {set iy $iy0} {$iy <= $iy1} {incr iy} {
+        for {set ix $ix0} {$ix <= $ix1} {incr ix} {
+          dict set marked $ix,$iy 1
+        }
+      }
+    }
+  }
+  set areas {}
+  set open [dict create]
+  for {set iy 0} {$iy < $rows} {incr iy} {
+    set runs [dict create]
+    set ix 0
+    while {$ix < $columns} {
+      if {![dict exists $marked $ix,$iy]} {
+        incr ix
+        continue
+      }
+      set start $ix
+      while {$ix < $columns && [dict exists $marked $ix,$iy]} {
+        incr ix
+      }
+      dict set runs $start,$ix 1
+    }
+    set still [dict create]
+    dict for {run area} $open {
+      if {[dict exists $runs $run]} {
+        dict set still $run $area
+        dict unset runs $run
+      } else {
+        lappend areas $area
+      }
+    }
+    foreach run [dict keys $runs] {
+      lassign [split $run ,] start end
+      dict set still $run [list [lindex $xs $start] [lindex $ys $iy] [lindex $xs $end] 0]
+    }
+    set open [dict create]
+    dict for {run area} $still {
+      dict set open $run [lreplace $area 3 3 [lindex $ys [expr {$iy + 1}]]]
+    }
+  }
+  lappend areas {*}[dict values $open]
+  return $areas
+}
+
+# Close the lower layers inside the given areas, the whole die by default,
+# outside the windows and outside the holes that a layer's list in holes
+# gives
+proc close_layers {windows holes {areas {{}}}} {
   global block closed_layers
   set obstructions {}
   foreach layer $closed_layers {
@@ -261,8 +340,10 @@ proc close_layers {windows holes} {
     if {[dict exists $holes $level]} {
       lappend openings {*}[dict get $holes $level]
     }
-    foreach blockage [blockages_outside $openings] {
-      lappend obstructions [odb::dbObstruction_create $block $layer {*}$blockage]
+    foreach area $areas {
+      foreach blockage [blockages_outside $openings $area] {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$blockage]
+      }
     }
   }
   return $obstructions
@@ -272,9 +353,9 @@ proc close_layers {windows holes} {
 # stage closes, and the settings in database units
 proc trunk_setup {} {
   global block tech dbu grade trunk_layers trunk_nets leaf_nets closed_layers closed_levels all_pins
-  global margin wall clear rule_window hole_clearance batch_gap
+  global margin wall clear rule_window hole_clearance batch_gap round_reach
   global route_signal_layers cts_clock_ports cts_trunk_pin_window cts_trunk_pin_wall
-  global cts_trunk_hole_clearance cts_trunk_batch_gap
+  global cts_trunk_hole_clearance cts_trunk_batch_gap cts_trunk_round_reach
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -301,6 +382,7 @@ proc trunk_setup {} {
   set rule_window [expr {8 * [[$tech findLayer M5] getPitch]}]
   set hole_clearance [expr {round($cts_trunk_hole_clearance * $dbu)}]
   set batch_gap [expr {round($cts_trunk_batch_gap * $dbu)}]
+  set round_reach $cts_trunk_round_reach
   set closed_levels [dict create]
   foreach layer $closed_layers {
     dict set closed_levels [$layer getRoutingLevel] 1
