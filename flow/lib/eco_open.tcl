@@ -51,7 +51,14 @@ proc eco_reports {prefix} {
     report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap input_pins net fanout} -digits 1 > [file join $reports ${prefix}_hold_$corner.rpt]
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports ${prefix}_electrical.rpt]
+  set electrical [file join $reports ${prefix}_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+
+  # Add each corner's worst transition, since no repair after routing works
+  # with a margin and a near miss shows nowhere else
+  foreach corner [dict keys $kit_corners] {
+    report_check_types -max_slew -corner $corner -digits 1 >> $electrical
+  }
   eco_summary [file join $reports ${prefix}_summary.txt]
 }
 
