@@ -738,7 +738,8 @@ routing the stage therefore finds each trunk with a wire or via on M2 to M4
 farther than the clock-layer rule's 0.384 um from its own pins, and routes
 those again in repair rounds, each in a session of its own. A round takes a
 batch of them whose pins stand at least 0.77 um apart (two windows and the
-wall), and opens only the windows of their own pins. It closes M2 to M4
+wall), and opens only the windows of their own pins, which end short of
+each other's pins but not of the held trunks' pins. It closes M2 to M4
 only within 8 gcells of the batch's guides, one gcell more than a router
 worker spans, since the router's passes over the rest of the die then
 cost less. The other trunks keep their wires, and their shapes on M2 to M4

@@ -123,12 +123,21 @@ foreach net $trunk_nets {
   }
 }
 
-# Close the lower layers only within the round reach of the batch's guides,
-# outside the batch's pin windows and the holes. The router's search and
-# repair passes over the whole die however few nets it routes, and with the
-# whole die closed each of its first two passes took over 6 minutes in run
-# r43's rounds.
-set windows [pin_windows $batch $all_pins]
+# Open a window round each batch pin. A window ends short of the other
+# batch nets' pins only, since a held trunk keeps its wire in its holes.
+# Clipped at held pins too, the window of g_node[8] of heap level 4, 0.102 um
+# from a pin of g_node[0], left its via stack no legal landing beside
+# g_node[0]'s held M4 wire, and the round ended on a short after 46 passes.
+set batch_pins {}
+foreach net $batch {
+  lappend batch_pins {*}[pin_bboxes $net]
+}
+set windows [pin_windows $batch [lsort -integer -index 0 $batch_pins]]
+
+# Close the lower layers only within the round reach of the batch's guides.
+# The router's search and repair passes over the whole die however few nets
+# it routes, and with the whole die closed each of its first two passes took
+# over 6 minutes in run r43's rounds.
 set areas [guide_areas $batch $round_reach]
 set obstructions [close_layers $windows $holes $areas]
 set closed 0
