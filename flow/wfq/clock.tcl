@@ -47,7 +47,7 @@ set cts_trunk_pin_wall 0.05
 # least the wall that the first routing puts between close pins, and no via
 # stack can step from one window into the other below M5. In run r43's first
 # routing, 57 of the 98 stray shapes stood in the window of a pin 0.054 to
-# 0.594 um from a pin of their own net; the other 41 in windows 0.79 to
+# 0.641 um from a pin of their own net; the other 41 in windows 0.79 to
 # 3.5 um away, which a net crosses along its guides, and which a later round
 # takes again if a batch net strays there. On r43's 30 stray nets the gap
 # needs four repair rounds, against five at the 1.0 um of release 1.2.
