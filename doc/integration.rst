@@ -12,8 +12,8 @@ Pins
 ----
 
 Signal pins sit on the core edge of the block, on M4 on the west and east
-edges and on M5 on the north and south edges. The abstract of run r43's
-final database (release 1.2) reads as follows.
+edges and on M5 on the north and south edges. The abstract of run r46's
+final database (release 1.3) reads as follows.
 
 ============ ===== ====== =====================================================
 Edge         Layer Pins   Ports
@@ -37,7 +37,7 @@ Supplies
 
 The block's supply pins are its M9 straps, 1.6 um wide, which run north to
 south over the core. VSS and VDD run in pairs 3.2 um apart, and each rail
-repeats on a 10.8 um pitch. In run r43's abstract there are 17 VDD straps,
+repeats on a 10.8 um pitch. In run r46's abstract there are 17 VDD straps,
 centred from x = 9.68 um, and 18 VSS straps, from x = 6.48 um. Below them the grid has
 M8 straps on a 5.4 um pitch, M7 on 2.7 um, M5 and M6 on 5.4 um and the M1
 and M2 rails.
@@ -54,7 +54,7 @@ distribution above the block.
 The macros were taken at 4 mW for each fakeram_256x64, 2 mW for each
 fakeram7_128x64 and 1 mW for each fakeram_32x46. The block's limit is 2% of
 the supply on each rail, and your own drop adds to it, so the share you keep
-for the top must leave the block its 2%. Run r43's sign-off, as the README
+for the top must leave the block its 2%. Run r46's sign-off, as the README
 gives it, found 1.35% on VDD and 1.31% on VSS, both at the level-6 macros.
 
 Clocks and resets
@@ -280,22 +280,19 @@ prints one line for each net and layer in violation and ends with
 ``make test-check-clock-layers`` moves one trunk net onto M3, where the check must
 name it.
 
-On wfq's final database of run r43, release 1.2, the check reads 4
-violations on 2 of 229 trunk nets, so the requirement of zero is not met.
-The flow routes the trunks first, alone, with M2 to M4 closed outside a
-window at each trunk pin, and then routes again, in rounds with only their
-own pins' windows open, the trunks that still leave M5 to M7. The two nets
-left each step down to M4 between two VIA45s; the rounds stop after four
-routings and never took them into a batch. Neither changes the block's
-timing, which sign-off reads on the routed wires as they are.
+On wfq's final database of run r46, release 1.3, the check reads 0
+violations on its 228 trunk nets, so the requirement is met. The flow routes
+the trunks first, alone, with M2 to M4 closed outside a window at each trunk
+pin, and then routes again, in rounds with only their own pins' windows
+open, the trunks that still leave M5 to M7, until none is left. In r46 that
+took five routings.
 
 Known weaknesses
 ----------------
 
 *Known weaknesses* lists them all. Those that concern you are these:
 
-* The clock-layer check fails with 4 violations on 2 of 229 trunk nets,
-  and the block places 54,574 cells against about 47,000.
+* The block places 54,574 cells against about 47,000.
 * Hold is met by 5.6 ps at FF. Flat timing at your level can read hold a few
   ps worse than the block alone.
 * The grid was chosen with a drop analysis that was run by hand and is not
@@ -317,8 +314,8 @@ both timing models, places the SS model in a top of its own and times its
 ports. The KLayout session reads ``wfq.gds``. ``make test-read-back-views``
 cuts ``wfq_SS.lib`` short, where the read-back must stop.
 
-The views of release 1.2 were built from run r43's final database with
-``make views`` and read back with ``make read-back-views``, in run r43's
+The views of release 1.3 were built from run r46's final database with
+``make views`` and read back with ``make read-back-views``, in run r46's
 checkout. The figures
 below come from that read-back, apart from the FF and SS clock-to-output,
 which were read from the two Liberty files' tables (rising output, smallest
@@ -332,19 +329,19 @@ Abstract                       192.942 x 129.330 um, class BLOCK; pins 272
                                south (M5); 17 VDD and 18 VSS straps on M9,
                                10.80 um pitch; obstructions on M1 to M9 and
                                the Vt implant layers
-GDS                            one top cell ``wfq``, 181 cells, 192.942 x
+GDS                            one top cell ``wfq``, 180 cells, 192.942 x
                                129.330 um as in the LEF; the 12 macros empty
 Timing models                  every one of the 447 signal pins of the
                                abstract, at SS and FF
 ``func`` on the netlist        54,586 cells, 2 clocks, worst setup slack at SS
-                               +5.7 ps, as in sign-off
+                               +6.1 ps, as in sign-off
 Crossings                      ``set_max_delay`` in both directions in both
                                modes (func: required 1,153.4 ps and 1,151.5 ps
                                at the worst register pair)
-Derates in ``func``            ``out_valid`` clock to output 842.8 ps with the
-                               derates of the file and 770.5 ps without them
+Derates in ``func``            ``out_valid`` clock to output 842.6 ps with the
+                               derates of the file and 770.3 ps without them
 FF against SS model            ``out_valid`` clock to output at the smallest
-                               load: 430.8 ps in ``wfq_FF.lib``, 784.5 ps in
+                               load: 430.6 ps in ``wfq_FF.lib``, 784.2 ps in
                                ``wfq_SS.lib``, so the fast model carries its
                                own delays
 ============================== ==============================================
@@ -358,17 +355,17 @@ plus setup), and for an output the clock-to-output delay at 10 fF.
 Port           Arc              Model    Block    Difference
 ============== ================ ======== ======== ==========
 in_valid[0]    setup            12.5     29.9     -17.4
-in_desc[0]     setup            -144.3   -136.0   -8.3
-in_desc[255]   setup            -160.9   -141.6   -19.3
-out_ready      setup            43.8     42.3     1.4
+in_desc[0]     setup            -144.4   -135.8   -8.6
+in_desc[255]   setup            -161.1   -141.7   -19.3
+out_ready      setup            43.6     42.2     1.5
 hsel           setup            -2.8     -0.2     -2.6
 haddr[0]       setup            103.2    103.7    -0.5
 hwdata[0]      setup            139.5    139.9    -0.3
-in_ready[0]    clock to output  921.6    968.0    -46.5
-in_ready[7]    clock to output  944.5    990.9    -46.4
-out_valid      clock to output  798.2    842.8    -44.6
-out_tag[0]     clock to output  609.1    653.6    -44.5
-out_handle[9]  clock to output  599.4    644.0    -44.7
+in_ready[0]    clock to output  921.4    967.9    -46.5
+in_ready[7]    clock to output  945.1    991.5    -46.4
+out_valid      clock to output  798.0    842.6    -44.6
+out_tag[0]     clock to output  609.2    653.8    -44.5
+out_handle[9]  clock to output  599.5    644.2    -44.7
 hreadyout      clock to output  629.4    675.4    -46.0
 hrdata[0]      clock to output  594.6    638.8    -44.2
 ============== ================ ======== ======== ==========

@@ -645,15 +645,15 @@ Placed cells by origin
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements' size of about 47,000 placed cells is not met: the frozen
-RTL synthesizes to 50,325 cells, and the routed block of run r43, release
-1.2, holds 54,574 standard cells without its 3,490 taps. ``make
+RTL synthesizes to 50,325 cells, and the routed block of run r46, release
+1.3, holds 54,574 standard cells without its 3,490 taps. ``make
 count-cells`` classes each placed cell of the final database by where it
-came from. The table gives run r43 and, for comparison, run r28 of release
-1.1. Run r43's table equals that of run r39 of commit 1587bcb, whose flow it
-takes up to the trunk routing.
+came from. The table gives run r46 and, for comparison, run r28 of release
+1.1. Run r46's table equals those of run r43 (release 1.2) and run r39 of
+commit 1587bcb, whose flow it takes up to the trunk routing.
 
 =============================================== ======= ======== ======= ========
-Origin                                          r43              r28
+Origin                                          r46              r28
 ----------------------------------------------- ---------------- ----------------
 \                                               Cells   Area um2 Cells   Area um2
 =============================================== ======= ======== ======= ========
@@ -682,7 +682,7 @@ Total                                           54,574  8,315.0  58,704  8,613.0
 =============================================== ======= ======== ======= ========
 
 Of the 50,325 synthesized cells, 42,227 are still in the database; the flow
-removed 8,098 in its repairs. In run r43 the hold cells delay 18 scan links,
+removed 8,098 in its repairs. In run r46 the hold cells delay 18 scan links,
 one scan enable, 253 macro inputs, 2,398 other paths and one pin of both
 kinds. The macro inputs need about 50 ps of hold at every corner. In release
 1.1 every hold cell was a BUFx2 in RVT: the resizer takes its hold buffers

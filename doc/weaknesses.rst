@@ -35,13 +35,17 @@ Layout and flow
   (311 warnings PDN-0110 in the floorplan stage), and sign-off's grid check
   passes.
 - The trunk stage's repair rounds route again only the trunks that stray
-  below M5 beyond the rule's window, in batches whose pins stand 1 um
-  apart, and stop after four routings in all; a stray trunk whose pins
-  stand near other strays' in every round is never routed again. Each
-  round is a session of its own, since a second ``detailed_route`` in one
-  session kept the first one's obstructions, and each takes 12 to 17
-  minutes on 8 threads, most of it the router's passes over the whole die.
-  The holes round the held trunks rest on the kit's spacing and
+  below M5 beyond the rule's window, in batches whose pins stand 0.77 um
+  apart, until none strays or a round brings none of its batch back. A
+  batch net can still stray in the window of another batch net farther
+  away (``g_node[2]`` of heap level 4 in trial r44c), and a later round
+  then takes it again. If a round brings none of its batch back, the stage
+  logs the nets left and the flow goes on, and the clock-layer check fails.
+  Each round is a session of its own, since a second ``detailed_route`` in
+  one session kept the first one's obstructions. A round takes about 6 to
+  8 minutes on 8 threads, of which about 5 are the router's first two
+  passes over the whole die, which no setting of this router confines to
+  the batch. The holes round the held trunks rest on the kit's spacing and
   minimum-area rules as this router applies them to obstructions; a held
   trunk's wire that the holes miss shows as a routing violation of the
   round. The detailed router has no per-net layer limit, so the flow holds
@@ -52,21 +56,26 @@ Layout and flow
   trunk wires only because the trunks have no guides there. Both rest on how
   this OpenROAD version's detailed router treats special nets and nets with
   wires, and a newer router may route the trunks again.
-- Hold is met by 5.62 ps at FF in release 1.2. Flat timing at a top can
-  read hold a few ps worse than the block alone, and the margin does not
-  cover it. The routed-database stage reads the pins of all its paths
+- Hold is met by 5.62 ps at FF in release 1.3, as in release 1.2. Flat
+  timing at a top can read hold a few ps worse than the block alone, and
+  the margin does not cover it. The routed-database stage reads the pins of all its paths
   before any slack query, because a slack query after ``find_timing_paths``
   leaves the other paths stale and aborts OpenSTA (run r35,
   runs/r35/repro.tcl). Where inside OpenSTA the paths are freed was not
   traced.
-- Setup is met by 5.70 ps in release 1.2 (5.36 ps in run r39) against
-  10.2 ps in release 1.1. The loss was traced in r39: the delay buffer that
-  the balance takes out above the ungated register tree clocks the heap
-  registers on that tree about 19 ps earlier. r43's own worst paths were
-  not traced again.
-- The worst data transition at FF is 157.5 ps in release 1.2 (run r43),
-  3 ps under the 160 ps limit, at a scan-enable pin; r39 read 148.8 ps.
-  The change was not traced.
+- Setup is met by 6.11 ps in release 1.3 (5.70 ps in release 1.2, 5.36 ps
+  in run r39) against 10.2 ps in release 1.1. The loss was traced in r39:
+  the delay buffer that the balance takes out above the ungated register
+  tree clocks the heap registers on that tree about 19 ps earlier. The
+  worst paths of r43 and r46 were not traced again.
+- The worst data transition at FF is 148.0 ps in release 1.3 (157.5 ps in
+  release 1.2), at the far scan-enable pin of a net of 55 loads and 40 um
+  of wire in ingress port 1's FIFO. It is worse at FF than at SS because
+  the FF Liberty gives the SE pins about 14% more capacitance on the same
+  wire. No repair after routing works with a margin, and the routed-database
+  stage only moves a driver to a faster Vt, which does not help a slew that
+  the wire sets, so a near miss there is only reported (the routed and ECO
+  electrical reports list each corner's worst pin).
 - The global router takes some trunks round the tag table's macros although
   M5 and M6 over them are lightly used. The trunk stage routes those trunks
   alone instead; why the global router detours was not found.
@@ -79,9 +88,9 @@ Layout and flow
   corner gives each its own derates, but it was only tried by hand. The
   port-budget procedures of the sign-off SDC would need their record of
   reference-pin input delays kept by mode.
-- The macro inputs still have 1,172 hold cells on their worst paths in
-  release 1.2, since the
-  heap macros' inputs have too little setup to clock the macros earlier.
+- The macro inputs still had 1,172 hold cells on their worst paths in
+  release 1.2, whose hold cells release 1.3 keeps, since the heap macros'
+  inputs have too little setup to clock the macros earlier.
 - The routed-database stage changes Vt only. With resizing and buffering on,
   its detailed routing left 504 violations after 64 passes (run r22), so
   transitions are repaired after global routing, and the stage moves a
@@ -96,12 +105,15 @@ Runs and checks
   failed on its bad input as it must. ``make signoff`` now runs each check's
   failing cases as a step of its own, and in run r30 every set ran and
   failed on its bad input.
-- The flow of the current commit is release 1.2's (commit 3d95e64).
-  Release 1.1 is commit a529870, whose flow is that of commit fbb68dd.
-  Release 1.1 was not rebuilt from commit a529870 during runs r32 to r43.
-- Release 1.2's run r43 ran on CPUs 0 to 7, r39 and r40 side by side on
-  CPUs 7 to 14 and 0 to 6. Each stage pins its own thread count, so the
-  split changes only the run time.
+- The flow of the current commit is release 1.3's (commit e73a77b).
+  Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
+  flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
+  a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
+- Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs
+  0 to 7, and r39 and r40 side by side on CPUs 7 to 14 and 0 to 6. Each
+  stage pins its own thread count, so the split changes only the run time;
+  r46's placement, clock tree, global routes and first trunk routing equal
+  r43's byte for byte.
 - Run r28's checkout was moved from commit ad34dd8 to fbb68dd during global
   routing. Only ``flow/lib/drt_trunks.tcl`` differs between the two commits,
   and it is an input of trunk routing alone, so a clean build of fbb68dd

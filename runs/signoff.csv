@@ -7,11 +7,11 @@ wfq,core_area_um2,24261.7
 wfq,die_area_um2,24953.2
 wfq,excepted_endpoints,2686
 wfq,exceptions,7
-wfq,hold_slack_ns,0.005622
+wfq,hold_slack_ns,0.005621
 wfq,max_delays_ns,11.176
 wfq,period_ns,1.176
-wfq,power_mw,78.9662
-wfq,setup_slack_ns,0.0057
+wfq,power_mw,78.9667
+wfq,setup_slack_ns,0.006105
 wfq,synth_cells,50325
 wfq,timed_endpoints,41888
-wfq,wire_length_um,434531
+wfq,wire_length_um,434590

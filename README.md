@@ -7,34 +7,36 @@ finish tag from the weight of its session, and hands the messages to the
 block on ASAP7 with a session table in four SRAM macros and a pipelined binary
 min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 
-![Routed layout of wfq, release 1.2 (run r43), filler hidden](doc/images/route.png)
+![Routed layout of wfq, release 1.3 (run r46), filler hidden](doc/images/route.png)
 
 ## Release
 
-**Release 1.2 is the release.** Its flow, constraints and RTL are those of
-commit 3d95e64, which run r43 built with `SIGNOFF_ARGS=--record make
-signoff` from a clean checkout and an empty build folder, not moved during
-the run. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in both modes
-at every corner, with the aged derates and the die-area goal, and so does
-`signoff run signoff/wfq.toml --release`. The commits after 3d95e64 change
-only records and documents. The figures below are r43's unless a row says
-otherwise. Commit 1587bcb (run r39) was named release 1.2 at first, in the
-README from commit dcb6b96 on; it missed the clock-layer bar of 57 with 64,
-and is not released.
+**Release 1.3 is the release, and the requirements' completion criterion
+is met:** sign-off passes in both modes with the aged derates, and the
+clock-layer check reads 0 violations. Its flow, constraints and RTL are
+those of commit e73a77b, which run r46 built with `SIGNOFF_ARGS=--record
+make signoff` from a clean checkout and an empty build folder, not moved
+during the run. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in
+both modes at every corner, with the aged derates and the die-area goal,
+and so does `signoff run signoff/wfq.toml --release`. The commits after
+e73a77b change only records, documents and one figure in a comment of
+`flow/wfq/clock.tcl`. The figures below are r46's
+unless a row says otherwise. The placed-cell count stays above the
+requirements' size of about 47,000 (see below).
 
-Against release 1.1, release 1.2 takes the kit's delay cells as hold cells,
-balances the ungated register trees against the gated ones, orders the scan
-leaves down the clock tree, takes out or shrinks every hold cell that no
-path needs, routes a trunk alone where its global route detours, routes
-again, with only its own pins' windows open, each trunk that leaves M5 to
-M7 beyond its pins, and swaps Vt along hold paths under the 5 ps margin on
-the routed database. It places 54,574 cells with 2,671 hold cells (release
-1.1: 58,704 and 6,767) at 78.97 mW (79.09), with setup +5.70 ps (+10.2),
-hold +5.62 ps (+5.0) and 4 clock-layer violations (70). The setup loss is
-traced in [runs/runs.rst](runs/runs.rst), "r36 to r40".
+Against release 1.2, release 1.3 routes the stray trunks again in repair
+rounds until none is left, with a batch gap of 0.77 um, windows clipped
+only at the other batch nets' pins, and M2 to M4 closed only near the
+batch's guides. The clock-layer count falls from 4 to 0 and the trunk
+stage from 54 to 36 minutes, with setup +6.11 ps (release 1.2: +5.70),
+hold +5.62 ps (+5.62), 54,574 placed cells and 2,671 hold cells (the same)
+at 78.97 mW (the same). The rounds, their times and the trials are told in
+[runs/runs.rst](runs/runs.rst), "r44 to r46".
 
-Release 1.1 stays buildable from commit a529870; it was not rebuilt in this
-round.
+Release 1.2 stays buildable from commit 3d95e64, and release 1.1 from
+commit a529870; neither was rebuilt in this round. Commit 1587bcb (run r39)
+was named release 1.2 at first, in the README from commit dcb6b96 on; it
+missed the clock-layer bar of 57 with 64, and is not released.
 
 Every release and every signed-off flow that was not released is named by
 its commit on main. The run of a release built the flow commit given beside
@@ -50,11 +52,12 @@ the flow, the constraints or the RTL.
 | not released | 379907d | r40, 379907d | SIGNOFF PASS; not released, since release 1.2 has fewer cells | r34's flow with the routed-stage hold swaps and the trunk detour rule: hold +5.47 ps, clock transition 88.7 ps, 57 clock-layer violations |
 | not released | 1587bcb | r39, 1587bcb | SIGNOFF PASS, `--release` PASS; named release 1.2 at first, not released for 64 clock-layer violations over the bar of 57 | r40's flow with the hold-cell recovery: 2,671 hold cells, 54,574 placed cells, setup +5.36 ps, hold +5.62 ps |
 | 1.2 | 3d95e64 | r43, 3d95e64 | SIGNOFF PASS, `--release` PASS | r39's flow with the trunk repair rounds: 4 clock-layer violations on 2 nets, setup +5.70 ps, hold +5.62 ps, 54,574 placed cells, 2,671 hold cells |
+| 1.3 | e73a77b | r46, e73a77b | SIGNOFF PASS, `--release` PASS | repair rounds until no trunk strays: 0 clock-layer violations, setup +6.11 ps, hold +5.62 ps, 54,574 placed cells, 2,671 hold cells, trunk stage 36 min |
 
 ## Targets and results
 
-Figures come from run r43, release 1.2 (RTL of commit c9f7852, `make
-signoff` on a clean checkout of commit 3d95e64): the sign-off report where
+Figures come from run r46, release 1.3 (RTL of commit c9f7852, `make
+signoff` on a clean checkout of commit e73a77b): the sign-off report where
 the row says sign-off, the project's own checks where it says own check.
 Power, IR drop and the macros' timing at SS and FF rest on the macros'
 typical-only views and the specification's macro powers, so they are
@@ -62,41 +65,33 @@ estimates. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
-| Core clock at SS, aged | 1.176 ns | setup +5.70 ps, the worse of both modes, after Vt swaps on the routed database (before them -16.8 ps) | closed | r43 sign-off |
-| Hold at SS, TT and FF | no violation | +5.62 ps, at FF, the worst of all corners | closed | r43 sign-off |
+| Core clock at SS, aged | 1.176 ns | setup +6.11 ps, the worse of both modes, after Vt swaps on the routed database (before them -16.8 ps) | closed | r46 sign-off |
+| Hold at SS, TT and FF | no violation | +5.62 ps, at FF, the worst of all corners | closed | r46 sign-off |
 | Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
 | Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r43 sign-off |
-| Placed cells | about 47,000 | 54,574 without the 3,490 taps; the placement's repair buffers (6,926) and the hold cells (2,671) add most; the table by origin is in the specification | open | r43 own check |
-| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r43 sign-off goal, own check |
-| SLVT share | at most 32% | 10.4% | closed | r43 own check |
-| Global route overflow, routing | none | overflow 0; 0 violations after 8 passes; 0 opens, 0 shorts | closed | r43 flow, r43 sign-off |
-| DRC, LVS | clean | pass | closed | r43 sign-off |
-| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r43 own check |
-| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r43 own check |
-| Data transition | 160 ps | worst 150.3 ps at SS, 150.2 ps at TT, 157.5 ps at FF | closed | r43 sign-off |
-| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.4 ps at the register and macro pins; TT 42.4 ps | closed | r43 own check, sign-off |
-| Port-register skew, core clock | 58.8 ps | 9.6 ps at SS | closed | r43 sign-off |
-| Port buffers | a buffer at every port | pass | closed | r43 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 4 violations on 2 of 229 trunk nets: an M4 step between two VIA45s beyond the 0.384 um window at their pins, on two trunks that the repair rounds never took into a batch (release 1.1: 70 on 30; r39: 64 on 29) | open | r43 own check |
-| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r43 sign-off |
-| Power | from the workload | 78.97 mW at TT (estimate) | for the record | r43 sign-off |
+| Synthesized cells | at most 76,000 | 50,325 | closed | r46 sign-off |
+| Placed cells | about 47,000 | 54,574 without the 3,490 taps; the placement's repair buffers (6,926) and the hold cells (2,671) add most; the table by origin is in the specification | open | r46 own check |
+| Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r46 sign-off goal, own check |
+| SLVT share | at most 32% | 10.4% | closed | r46 own check |
+| Global route overflow, routing | none | overflow 0; 0 violations after 8 passes; 0 opens, 0 shorts | closed | r46 flow, r46 sign-off |
+| DRC, LVS | clean | pass | closed | r46 sign-off |
+| Scan | 16 chains, balanced within a domain to one flop | 15 core-clock chains of 660 and 661, one fabric-clock chain of 86; shift simulation of the routed netlist passes on every chain | closed | r46 own check |
+| Core reset from random macro contents | every stale handle cleared | the routed netlist clears all 12 macros and delivers only new handles; fails with the heap clear skipped | closed | r46 own check |
+| Data transition | 160 ps | worst 144.2 ps at SS, 141.6 ps at TT, 148.0 ps at FF | closed | r46 sign-off |
+| Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.4 ps at the register and macro pins; TT 42.4 ps | closed | r46 own check, sign-off |
+| Port-register skew, core clock | 58.8 ps | 9.8 ps at SS | closed | r46 sign-off |
+| Port buffers | a buffer at every port | pass | closed | r46 sign-off |
+| Clock trunks on M5 to M7 | 0 violations | 0 violations on 228 trunk nets, after five routings of the trunk stage (release 1.2: 4 on 2; release 1.1: 70 on 30) | closed | r46 own check |
+| Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r46 sign-off |
+| Power | from the workload | 78.97 mW at TT (estimate) | for the record | r46 sign-off |
 | Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
 
 ## What is open
 
-Two items of the requirements stay open, both judged by the project's own
-checks and listed in [signoff/pending](signoff/pending):
-
-- the clock-layer check reads 4 violations on 2 of 229 trunk nets, not 0:
-  the trunk stage's repair rounds stop after four routings, and these two
-  trunks, whose pins stand within 1 um of other stray trunks' pins, were
-  never taken into a round's batch;
-- the block places 54,574 standard cells, against about 47,000.
-
-The release bars cover sign-off's checks only; the two items above are the
-project's own checks and stay open. The repair rounds and the trials that
-led to them are told in [runs/runs.rst](runs/runs.rst), "r42 and r43".
+One item of the requirements stays open, judged by the project's own check
+and listed in [signoff/pending](signoff/pending): the block places 54,574
+standard cells, against about 47,000. It is a size target, not part of the
+completion criterion.
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
