@@ -44,7 +44,7 @@ Layout and flow
   Each round is a session of its own, since a second ``detailed_route`` in
   one session kept the first one's obstructions. A round takes about 6 to
   8 minutes on 8 threads, of which about 5 are the router's first two
-  passes over the whole die, which no setting of this router confines to
+  passes over the whole die, which no option of ``detailed_route`` confines to
   the batch. The holes round the held trunks rest on the kit's spacing and
   minimum-area rules as this router applies them to obstructions; a held
   trunk's wire that the holes miss shows as a routing violation of the
