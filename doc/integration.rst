@@ -86,9 +86,9 @@ Reset        Minimum low time               Notes
 ============ ============================== ==========================================
 
 Both clocks must run while their reset is asserted, because each reset is
-taken through a two-flop synchronizer that acts on clock edges. While
-``hresetn`` is low and until two ``hclk`` edges after it rises, the slave
-drives ``hreadyout`` low. This differs from the usual practice of a high
+taken through a two-flop synchronizer that acts on clock edges. From the
+second ``hclk`` edge at which ``hresetn`` is low until two ``hclk`` edges after
+it rises, the slave drives ``hreadyout`` low. This differs from the usual practice of a high
 ``hreadyout`` in reset, and it holds a transfer presented in the first cycle
 after reset until the slave can act on it. An interconnect that reads
 ``hreadyout`` while the slave is not selected must ignore it, as AHB-Lite

@@ -20,7 +20,8 @@ Port         Period    Use
 ============ ========= ======================================================
 
 The two clocks are asynchronous to each other. All transfers happen on the
-rising edge of their clock. Edges are counted from the edge of a transfer,
+rising edge of their clock. You may stop ``hclk`` while no access is in flight
+and ``rst_n`` is high. Edges are counted from the edge of a transfer,
 which is edge 0.
 
 Message ports
@@ -39,7 +40,8 @@ Port              Dir   Width  Meaning
 
 A descriptor transfers on port p at a rising ``clk`` edge with ``in_valid[p]``
 and ``in_ready[p]`` both high. ``in_ready`` is a register output and does not
-depend on ``in_valid`` in the same cycle.
+depend on ``in_valid`` in the same cycle. Only descriptors that transfer are
+taken, so ``in_valid`` may fall and ``in_desc`` may change before a transfer.
 
 ============ ======= ======================================================
 Bits         Field   Meaning
@@ -75,7 +77,9 @@ A message transfers at a rising ``clk`` edge with ``out_valid`` and
 ``out_handle`` and ``out_tag`` stay unchanged. ``out_valid`` does not depend
 on ``out_ready``. The egress holds at most two messages taken from the heap.
 With ``out_ready`` held high it transfers one message every two cycles at the
-most, which is 425.17 M messages per second.
+most, which is 425.17 M messages per second, except at the first two edges at
+which ``out_ready`` is high after it was low, when two messages can transfer
+back to back.
 
 Scan
 ~~~~
@@ -113,16 +117,20 @@ in the order in which the arbiter took them.
 Virtual time
 ~~~~~~~~~~~~
 
-V is 0 after a core reset. Each time the heap pops a message into the egress,
-V moves to that message's tag if the tag is later than V, and otherwise stays
-as it is. V never moves backwards. Tags compare by the sign of their 32-bit
-difference: a is earlier than b when (a - b) mod 2^32, read as a signed 32-bit
-number, is negative. V is extended to 56 bits by that difference.
+V is 0 after a core reset. A pop is the ``clk`` edge at which the heap moves a
+message into the egress. Into an empty egress, ``out_valid`` rises at that
+edge. At each pop, V moves to that message's tag if the tag is later than V,
+and otherwise stays as it is. V never moves backwards. Tags compare by the
+sign of their 32-bit difference: a is earlier than b when (a - b) mod 2^32,
+read as a signed 32-bit number, is negative. V is extended to 56 bits by that
+difference.
 
 V is updated in the cycle after a pop and reaches the tag computation through
 two more register stages. The V that a message uses is therefore at least the
 V after every pop up to the edge of the message's ingress transfer, and at
-most the V before the message's own pop. Without contention, a message that
+most the V before the message's own pop. Without contention (no other
+descriptor transferred at the same edge or in the two edges before, none
+waiting for the arbiter, and no weight access waiting), a message that
 transfers at edge 0 uses exactly the V after the pops up to edge 0.
 
 Weights
@@ -140,7 +148,7 @@ Tag order at the egress
 The heap behaves as a priority queue. Each pop takes the earliest tag of all
 messages that are eligible at that moment. A message becomes eligible when it
 reaches the root of the heap: in an otherwise idle block that is at most 12
-edges after its ingress transfer (8 or 9 edges nominally). Messages with equal
+edges after its ingress transfer (7 or 8 edges nominally). Messages with equal
 tags leave in either order. A message that is eligible when the egress has
 room and the heap would pop a later tag is popped first, even in the same slot
 in which it reaches the root.
@@ -155,8 +163,8 @@ Latency
 ~~~~~~~
 
 A lone descriptor that transfers at edge 0 into an idle block with an empty
-heap and ``out_ready`` high is presented with ``out_valid`` high after edge 8
-or 9, and never later than after edge 12.
+heap and ``out_ready`` high is presented with ``out_valid`` high after edge 7
+or 8, and never later than after edge 12.
 
 Registers
 ---------
@@ -173,7 +181,8 @@ Offset    Name        Access Reset       Meaning
 0x008     SESSION     RW     0           bits 9 to 0: session number for ``WEIGHT``;
                                          other bits read 0 and are ignored on write
 0x00C     WEIGHT      RW     1           bits 7 to 0: inverse weight of session ``SESSION``,
-                                         1 to 255; other bits read 0
+                                         1 to 255; other bits read 0 and are ignored on
+                                         write
 0x010     POPPED      R      0           messages transferred at the egress, modulo 2^32
 0x014     OCCUPANCY   R      0           bits 9 to 0: messages in the heap now;
                                          bits 25 to 16: the largest occupancy since reset
@@ -202,14 +211,17 @@ NONSEQ or SEQ, 32-bit, to a register above               OKAY, with wait states 
 ``hsize`` other than 32 bits, or ``haddr[1:0]`` not 0     ERROR, no effect
 an offset that the table does not list                   ERROR, no effect
 a write to a read-only register                          ERROR, no effect
-a write of 0 to ``WEIGHT``                               ERROR, the weight is unchanged
+a write to ``WEIGHT`` whose bits 7 to 0 are 0            ERROR, the weight is unchanged
 a core register while CORE_READY is 0                    ERROR with no wait state, no effect
 ======================================================== =====================================
 
 An ERROR takes two cycles, with ``hresp`` high in both, ``hreadyout`` low in
-the first and high in the second. ``hburst`` and ``hprot`` are ignored, so
-each beat of a burst is an access of its own. ``hrdata`` is 0 except in the
-last cycle of an OKAY read. A write takes ``hwdata`` in its data phase.
+the first and high in the second. An ERROR has no wait state, except that a
+``WEIGHT`` write whose bits 7 to 0 are 0 has one, and so can an access that
+was already waiting for the core when the core reset arrived. ``hburst`` and
+``hprot`` are ignored, so each beat of a burst is an access of its own.
+``hrdata`` is 0 except in the last cycle of an OKAY read. A write takes
+``hwdata`` in its data phase.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -243,7 +255,8 @@ After ``rst_n`` rises, the core leaves reset at the second edge at which
 ``rst_n`` is high, and then clears the session table and the heap in 256
 cycles, writing F = 0 and W = 1 to every session. ``in_ready`` rises at the
 end of that, no later than 264 edges after ``rst_n`` rises. STATUS.CORE_READY
-reads 1 a few ``hclk`` cycles later.
+reads 1 at most three ``hclk`` cycles later. It reads 0 at most three ``hclk``
+cycles after the core enters reset.
 
 A core reset alone leaves the fabric domain running. An access to a core
 register while the core is in reset or initializing ends with ERROR. One that

@@ -487,7 +487,7 @@ Edge    Event
         earliest
 ======= =====================================================
 
-Arrival to eligible is 8 or 9 edges at most without contention, within the
+Arrival to eligible is 7 or 8 edges at most without contention, within the
 limit of 12. The bench measures it at the egress port.
 
 Tag window and sweep deadline
