@@ -270,15 +270,17 @@ flow's final database. To run it on your own routed database:
    env CHECK_DB=your.odb openroad -no_init -exit scripts/check_clock_layers.tcl
 
 It traces the clock nets from ``clk`` and ``hclk`` through buffers,
-inverters and the clock pins of clock gates. A net that feeds only such cells
-is a trunk net. In each trunk net it counts the wire and vias above M7, and
-those below M5 that lie farther than 0.384 um (eight M5 pitches) from every
-pin of the net, because every ASAP7 pin is on M1 and needs a via stack. A
+inverters and the clock pins of clock gates. A net that feeds at least one
+such cell is a trunk net, whether or not it also feeds registers, macros or
+ports. In each trunk net it counts the wire and vias above M7, and those
+below M5 that lie farther than 0.384 um (eight M5 pitches) from every pin of
+the net, register and macro pins included, because every ASAP7 pin is on M1
+and needs a via stack. A
 trunk net without wire or without a non-default rule counts too. The check
 prints one line for each net and layer in violation and ends with
 ``clock layers: N violations``. It fails when N is not 0.
-``make test-check-clock-layers`` moves one trunk net onto M3, where the check must
-name it.
+``make test-check-clock-layers`` moves two trunk nets onto M3, one of which
+also feeds registers, macros or ports, and the check must name both.
 
 On wfq's final database of run r46, release 1.3, the check reads 0
 violations on its 228 trunk nets, so the requirement is met. The flow routes

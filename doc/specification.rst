@@ -718,9 +718,11 @@ Power and routing
 -----------------
 
 Signals and clocks route on M1 to M7. Clock nets above the leaf buffers route
-on M5 to M7 only. Every ASAP7 cell pin is on M1, so the via stack and landing
-pads at each pin of such a net are allowed, and the clock-layer check counts
-any other wire on M1 to M4 or above M7. M8 and M9 carry only power.
+on M5 to M7 only. Such a trunk net is one that feeds a buffer, inverter or
+clock gate, whatever else it drives. Every ASAP7 cell pin is on M1, so the via
+stack and landing pads at each pin of such a net are allowed, and the
+clock-layer check counts any other wire on M1 to M4 or above M7. M8 and M9
+carry only power.
 
 The detailed router treats the global route's guides as a preference, and
 where a lower layer is shorter it leaves them: it joins close trunk pins on

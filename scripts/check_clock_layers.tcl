@@ -56,7 +56,7 @@ foreach port $clock_ports {
 set seen [dict create]
 set trunks {}
 set leaves 0
-set mixed 0
+set mixed {}
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lreplace $pending end end]
@@ -82,16 +82,18 @@ while {[llength $pending]} {
       }
     }
   }
-  if {$sinks > 0} {
-    incr leaves
-    if {$buffers > 0} {
-      incr mixed
-    }
-  } elseif {$buffers > 0} {
+  # Count a net as a trunk when it feeds any buffer, inverter or clock gate
+  if {$buffers > 0} {
     lappend trunks $net
+    if {$sinks > 0} {
+      lappend mixed [$net getName]
+    }
+  } elseif {$sinks > 0} {
+    incr leaves
   }
 }
-puts "check_clock_layers: [dict size $seen] clock nets from $clock_ports, [llength $trunks] trunk, $leaves leaf ($mixed of them also feed buffers)"
+puts "check_clock_layers: [dict size $seen] clock nets from $clock_ports, [llength $trunks] trunk, $leaves leaf"
+puts "check_clock_layers: [llength $mixed] trunk nets also feed registers, macros or ports: [join $mixed {, }]"
 if {[llength $trunks] == 0} {
   puts "check_clock_layers: FAIL, no trunk net found"
   exit 1

@@ -6,11 +6,14 @@
 check-clock-layers: $(FLOW_BUILD)/final.odb
 	env CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/check_clock_layers.tcl
 
-# The check must name the trunk net that was moved onto M3
+# The check must name both trunk nets that were moved onto M3, the one that
+# also feeds a register, macro or port as well
 test-check-clock-layers: $(FLOW_BUILD)/final.odb
 	@rm -f $(FLOW_BUILD)/clock_trunk_on_m3.odb $(FLOW_BUILD)/clock_trunk_on_m3.net
 	@env CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) tests/cases/clock_trunk_on_m3.tcl
-	@sh flow/lib/expect_failure.sh "VIOLATION $$(cat $(FLOW_BUILD)/clock_trunk_on_m3.net) M3 " \
+	@sh flow/lib/expect_failure.sh "VIOLATION $$(sed -n 1p $(FLOW_BUILD)/clock_trunk_on_m3.net) M3 " \
+	  env CHECK_DB=$(FLOW_BUILD)/clock_trunk_on_m3.odb $(FLOW_OPENROAD) scripts/check_clock_layers.tcl
+	@sh flow/lib/expect_failure.sh "VIOLATION $$(sed -n 2p $(FLOW_BUILD)/clock_trunk_on_m3.net) M3 " \
 	  env CHECK_DB=$(FLOW_BUILD)/clock_trunk_on_m3.odb $(FLOW_OPENROAD) scripts/check_clock_layers.tcl
 
 # Placed standard cells by origin on the final routed database
