@@ -283,7 +283,8 @@ A fabric reset alone leaves the core running: message traffic, the weights
 and the counters are unchanged, and ``SESSION`` is cleared. An access cut off
 by the fabric reset gets no response. If it was a weight write that had already
 been passed to the core, the core completes it in whole or not at all, never
-in part. After the release the slave starts no new core access until the core
+in part. A write is passed to the core only with ``hwdata`` from an edge at
+which ``hresetn`` was high. After the release the slave starts no new core access until the core
 has finished the one it had.
 
 Both resets

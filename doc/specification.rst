@@ -181,6 +181,12 @@ four-phase request and acknowledge through two-flop synchronizers.
 * The request payload is held in fabric flops without reset, loaded only when
   a request starts. A fabric reset clears the request flop but never the
   payload, so the core never samples a payload that changes under it.
+* The payload is loaded from the bus at the edge that starts the access, and
+  the request rises two ``hclk`` edges later. By then the fabric reset
+  synchronizer shows whether ``hresetn`` was high at that edge. A start that
+  the fabric reset has caught is dropped, so the core never takes ``hwdata``
+  that a master in reset drove. A core access therefore takes two more wait
+  states than the handshake alone.
 * The fabric's synchronizer of the acknowledge resets to 1. After a fabric
   reset the slave starts no request until it has seen the acknowledge low,
   that is, until the core has finished the request it had.

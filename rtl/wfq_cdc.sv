@@ -25,6 +25,7 @@ module wfq_cdc (
   input  logic [31:0] c_req_rdata
 );
 
+  logic [1:0]  start_delay;
   logic        request;
   logic        payload_write;
   logic [3:0]  payload_index;
@@ -48,11 +49,22 @@ module wfq_cdc (
     end
   end
 
-  // Raise the request with the payload and drop it on the answer
+  // Raise the request two edges after the start and drop it on the answer
+  // The payload was sampled from the bus at the start. The reset synchronizer
+  // shows only two edges later whether hresetn was high at that edge, so a
+  // start that the fabric reset catches by then never reaches the core.
+  always_ff @(posedge hclk) begin
+    if (fabric_rst) begin
+      start_delay <= 2'b00;
+    end else begin
+      start_delay <= {start_delay[0], f_start};
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
       request <= 1'b0;
-    end else if (f_start) begin
+    end else if (start_delay[1]) begin
       request <= 1'b1;
     end else if (f_done | f_abort) begin
       request <= 1'b0;
