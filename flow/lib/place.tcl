@@ -36,13 +36,52 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global"} {
   exit
 }
 
+# Take out the buffer trees of the high-fanout inputs. The timing-driven
+# placement buffers them for slew while the cells still crowd, and on one
+# netlist it left scan_en behind a chain 45 buffers deep, 350 ps late, which
+# setup repair could not undo (run r48).
+foreach port $place_rebuffer_ports {
+  set tree {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend tree [$inst getName]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  puts "placement: $port, [llength $tree] buffers taken out"
+  if {[llength $tree]} {
+    remove_buffers {*}[get_cells $tree]
+  }
+}
+
 # Give every port a buffer of its own at its pin, so that no port meets logic
 # directly and each port's load or drive is one known cell. Run r10 left 36
 # ports wired straight to logic. The clock ports get theirs at global routing.
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 
-# Repair slew, capacitance and fanout, then setup
+# Buffer the high-fanout inputs again for timing, from their port buffers on
+# the spread placement, with the resizer's rebuffering. Slew repair alone
+# builds a chain again: in a trial on r48's placement it left scan_en 1.2 ns
+# late.
 estimate_parasitics -placement
+foreach port $place_rebuffer_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  rsz::rebuffer_net [get_pins [$driver getName]/Y]
+  puts "placement: $port rebuffered from [$driver getName]"
+}
+
+# Repair slew, capacitance and fanout, then setup
 repair_design_all_modes
 repair_timing -setup -repair_tns 100
 

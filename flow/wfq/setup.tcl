@@ -62,6 +62,7 @@ set route_power_layers {M8 M9}
 set place_density 0.70
 set place_tie_separation 0.5
 set place_port_buffer BUFx4_ASAP7_75t_R
+set place_rebuffer_ports {scan_en}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Scan
