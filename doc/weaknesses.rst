@@ -24,6 +24,14 @@ Bench and verification
   the 12-edge bound.
 - The heap's unit bench reads internal signals of the heap to align its
   operations.
+- The fabric reset test's older sweep (hresetn in each cycle of a crossing
+  handshake) finds the address-phase edge through a race with the master's
+  own process, so its first fall lands about 4.2 ns after the address phase
+  and never in the first data cycle. The sweeps of a cut ``WEIGHT`` write
+  time the fall from the recorded edge instead, but they judge that a write
+  waited for the crossing from its wait states, since no port shows when the
+  core request starts, and they move a fall that lies within 20 ps of a clock
+  edge off it.
 
 Layout and flow
 ---------------
