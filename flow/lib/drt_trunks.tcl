@@ -49,9 +49,23 @@ foreach net $trunk_nets {
   }
 }
 
-# Route the trunks again alone, on the trunk layers
+# Route the trunks again alone, on the trunk layers, without the trunk rule.
+# With the rule, the global router's edge-usage check stopped this route in
+# run r49 (GRT-0228, usage 1000 against a limit of 800 on one M6 edge that
+# five level-5 heap trunks cross); any four of them route. The rule is put
+# back before the detailed routing.
+set trunk_rules [lmap net $trunk_nets {$net getNonDefaultRule}]
+foreach net $trunk_nets {
+  $net setNonDefaultRule NULL
+}
 set_routing_layers -signal [join $trunk_layers -]
 global_route -allow_congestion
+foreach net $trunk_nets rule $trunk_rules {
+  $net setNonDefaultRule $rule
+  if {[$net getNonDefaultRule] ne $rule} {
+    error "drt_trunks: the trunk rule of [$net getName] was not put back"
+  }
+}
 set alone_lengths [dict create]
 foreach net $trunk_nets {
   dict set alone_lengths [$net getName] [guide_length $net]
