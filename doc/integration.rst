@@ -282,18 +282,24 @@ prints one line for each net and layer in violation and ends with
 ``make test-check-clock-layers`` moves two trunk nets onto M3, one of which
 also feeds registers, macros or ports, and the check must name both.
 
-On wfq's final database of run r46, release 1.3, the check reads 0
-violations on its 228 trunk nets, so the requirement is met. The flow routes
+On wfq's final database of release 1.3, as run r47 built it again, the
+check reads 0 violations on its 229 trunk nets, so the requirement is met. The flow routes
 the trunks first, alone, with M2 to M4 closed outside a window at each trunk
 pin, and then routes again, in rounds with only their own pins' windows
-open, the trunks that still leave M5 to M7, until none is left. In r46 that
-took five routings.
+open, the trunks that still leave M5 to M7, until none is left. In r46 and r47
+that took five routings.
 
 Known weaknesses
 ----------------
 
 *Known weaknesses* lists them all. Those that concern you are these:
 
+* Release 1.3's views are built from the RTL before commit 82b02ab. In it a
+  fabric reset that falls before the edge that ends the first data cycle of
+  a ``WEIGHT`` write lets the core store bits 7 to 0 of what ``hwdata``
+  carries at that edge, against *wfq interface*, Fabric reset. Where your
+  fabric can, hold ``hwdata`` at the written word through that edge. The
+  repaired RTL is not laid out yet.
 * The block places 54,574 cells against about 47,000.
 * Hold is met by 5.6 ps at FF. Flat timing at your level can read hold a few
   ps worse than the block alone.

@@ -238,9 +238,9 @@ first stage. A chain's last flop drives its ``scan_out`` port and so counts
 as a port register, and so does its first flop, whose SI pin the
 ``scan_in`` port drives. After the clock tree each chain therefore starts and
 ends on the flops whose clocks arrive nearest the mean of its domain's port
-registers. The fabric domain's 86 flops take one chain and the core
-domain's 9,914 the other 15, of 660 or 661 flops each, a shift of about
-6.6 us at 100 MHz. The stitch writes the chain order to
+registers. The fabric domain's 88 flops (86 in release 1.3) take one
+chain and the core domain's 9,914 the other 15, of 660 or 661 flops each, a
+shift of about 6.6 us at 100 MHz. The stitch writes the chain order to
 ``reports/scan_chains.txt`` in the flow's build folder.
 
 Heap pipeline
@@ -650,9 +650,9 @@ block runs at a higher utilization.
 Placed cells by origin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements' size of about 47,000 placed cells is not met: the frozen
-RTL synthesizes to 50,325 cells, and the routed block of run r46, release
-1.3, holds 54,574 standard cells without its 3,490 taps. ``make
+The requirements' size of about 47,000 placed cells is not met: release
+1.3's RTL synthesizes to 50,325 cells (the repaired RTL of commit 82b02ab to
+50,248, run r49), and the routed block of run r46, release 1.3, holds 54,574 standard cells without its 3,490 taps. ``make
 count-cells`` classes each placed cell of the final database by where it
 came from. The table gives run r46 and, for comparison, run r28 of release
 1.1. Run r46's table equals those of run r43 (release 1.2) and run r39 of

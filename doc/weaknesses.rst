@@ -87,6 +87,16 @@ Layout and flow
 - The global router takes some trunks round the tag table's macros although
   M5 and M6 over them are lightly used. The trunk stage routes those trunks
   alone instead; why the global router detours was not found.
+- The trunk stage routes the trunks alone without the trunk rule, since
+  with it the global router's edge-usage check (GRT-0228) stopped that route
+  on run r49's five level-5 heap trunks. Why five trunks of one rule give a
+  usage of 1,000 on one M6 edge was not found; the guides of a trunk that
+  takes its route alone no longer reserve the rule's spacing.
+- Placement does not keep clock gates apart. In run r49 it packed the 32
+  clock gates of heap level 5 into about 5 by 5 um, and the trunk stage's
+  first routing did not converge there. The wirelength-driven placement
+  already put them in a band of 11.3 by 3.4 um; what drew them closer in
+  the timing-driven placement was not traced.
 - The hold-cell recovery judges a change by the slacks at the cell's loads
   and its driver with placement parasitics, and the global-route stage can
   only take out BUFx2 there, since the delay cells are not freed in it.
@@ -113,8 +123,11 @@ Runs and checks
   failed on its bad input as it must. ``make signoff`` now runs each check's
   failing cases as a step of its own, and in run r30 every set ran and
   failed on its bad input.
-- The flow of the current commit is release 1.3's (commit e73a77b).
-  Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
+- The flow of the current commit is not release 1.3's (commit e73a77b):
+  placement rebuilds the ``scan_en`` tree after global placement (commit
+  bc0399f) and the trunk stage makes the trunks' route alone without the
+  trunk rule (commit be5554b). Neither has reached a routed layout; run r49
+  of the current RTL stopped in the trunk stage. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
   flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
   a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
 - Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs

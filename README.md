@@ -12,17 +12,34 @@ min-heap of 1,023 entries, whose lower four levels sit in eight more macros.
 ## Release
 
 **Release 1.3 is the release, and the requirements' completion criterion
-is met:** sign-off passes in both modes with the aged derates, and the
-clock-layer check reads 0 violations. Its flow, constraints and RTL are
-those of commit e73a77b, which run r46 built with `SIGNOFF_ARGS=--record
+is met for its RTL:** sign-off passes in both modes with the aged derates,
+and the clock-layer check reads 0 violations. Its flow, constraints and RTL
+are those of commit e73a77b, which run r46 built with `SIGNOFF_ARGS=--record
 make signoff` from a clean checkout and an empty build folder, not moved
 during the run. `signoff run signoff/wfq.toml` reads **SIGNOFF PASS** in
 both modes at every corner, with the aged derates and the die-area goal,
-and so does `signoff run signoff/wfq.toml --release`. The commits after
-e73a77b change only records, documents and one figure in a comment of
-`flow/wfq/clock.tcl`. The figures below are r46's
-unless a row says otherwise. The placed-cell count stays above the
+and so does `signoff run signoff/wfq.toml --release`. The figures below are
+r46's unless a row says otherwise. The placed-cell count stays above the
 requirements' size of about 47,000 (see below).
+
+**The current commit is not signed off.** Release 1.3's RTL passes to the
+core, as a weight, what a master in reset drives on `hwdata` when the fabric
+reset falls in the first data cycle of a `WEIGHT` write (see What is open).
+Commit 82b02ab repairs the RTL: the register crossing raises the core
+request two `hclk` edges after a core access starts, and drops it if the
+fabric reset has asserted by then. The top-level bench's fabric reset test
+fails on release 1.3's RTL and passes on the repaired one, and `signoff run
+signoff/wfq.toml --only lock,design,bench,coverage,mutants` passes on the
+current commit. The repaired RTL is not laid out yet: its run r49 stopped
+in the trunk stage, since placement had packed the 32 clock gates of heap
+level 5 into about 5 by 5 um, whose trunks the trunk stage could not route
+apart (see [runs/runs.rst](runs/runs.rst), "r47 to r49"). Commits bc0399f
+(the `scan_en` tree rebuilt after global placement) and be5554b (the
+trunks' route alone made without the trunk rule) change the flow for that
+layout and are not part of release 1.3. The clock-layer check now judges
+every clock net that feeds a buffer, inverter or clock gate (commit
+55c1e9c); on release 1.3's layout, rebuilt as run r47, it reads 0
+violations on all 229 trunk nets.
 
 Against release 1.2, release 1.3 routes the stray trunks again in repair
 rounds until none is left, with a batch gap of 0.77 um, windows clipped
@@ -69,7 +86,7 @@ estimates. The runs are in [runs/runs.rst](runs/runs.rst).
 | Hold at SS, TT and FF | no violation | +5.62 ps, at FF, the worst of all corners | closed | r46 sign-off |
 | Throughput | at least 425.0 M messages/s | 425.17 | closed | sign-off bench, workload |
 | Arrival to eligible | at most 12 cycles | 8 edges | closed | sign-off bench; own check of its figure |
-| Synthesized cells | at most 76,000 | 50,325 | closed | r46 sign-off |
+| Synthesized cells | at most 76,000 | 50,325; the repaired RTL of commit 82b02ab: 50,248 (run r49) | closed | r46 sign-off, r49 flow |
 | Placed cells | about 47,000 | 54,574 without the 3,490 taps; the placement's repair buffers (6,926) and the hold cells (2,671) add most; the table by origin is in the specification | open | r46 own check |
 | Outline | 3:2 at 56%, die 24,720 to 25,150 um2 | core 190.782 x 127.170 um, 55.97% counted with the scan flops and taps; die 24,953 um2 | closed | r46 sign-off goal, own check |
 | SLVT share | at most 32% | 10.4% | closed | r46 own check |
@@ -81,17 +98,29 @@ estimates. The runs are in [runs/runs.rst](runs/runs.rst).
 | Clock transition | 90 ps at SS, 60 ps at TT | 88.8 ps at SS, at the input of the `clk` port buffer; 58.4 ps at the register and macro pins; TT 42.4 ps | closed | r46 own check, sign-off |
 | Port-register skew, core clock | 58.8 ps | 9.8 ps at SS | closed | r46 sign-off |
 | Port buffers | a buffer at every port | pass | closed | r46 sign-off |
-| Clock trunks on M5 to M7 | 0 violations | 0 violations on 228 trunk nets, after five routings of the trunk stage (release 1.2: 4 on 2; release 1.1: 70 on 30) | closed | r46 own check |
+| Clock trunks on M5 to M7 | 0 violations | 0 violations on 229 trunk nets, every clock net that feeds a buffer, inverter or clock gate, after five routings of the trunk stage (release 1.2: 4 on 2; release 1.1: 70 on 30) | closed | r47 own check (release 1.3 rebuilt) |
 | Static IR drop | 2% per rail | VDD 1.35%, VSS 1.31%, both at the level-6 macros (estimate) | closed | r46 sign-off |
 | Power | from the workload | 78.97 mW at TT (estimate) | for the record | r46 sign-off |
 | Bench, coverage, mutants | pass | pass | closed | sign-off, run function |
 
 ## What is open
 
-One item of the requirements stays open, judged by the project's own check
-and listed in [signoff/pending](signoff/pending): the block places 54,574
-standard cells, against about 47,000. It is a size target, not part of the
-completion criterion.
+Two items stay open, both listed in [signoff/pending](signoff/pending):
+
+- The fabric reset repair of commit 82b02ab is not laid out or signed off.
+  Release 1.3's layout has the RTL before it, in which a fabric reset that
+  falls between the address phase of a `WEIGHT` write and the edge that ends
+  its first data cycle lets the core store bits 7 to 0 of whatever `hwdata`
+  carries at that edge: with `SESSION` 37 at weight 95, a write of 106 cut
+  25 ps after its address phase, while the master in reset drove 0xE7, left
+  the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut weight
+  write completes in whole or not at all, therefore holds on the repaired
+  RTL and not on release 1.3's layout. Run r49 of the repaired RTL stopped in the trunk
+  stage; the cause and the placement trials are in
+  [runs/runs.rst](runs/runs.rst), "r47 to r49".
+- The block places 54,574 standard cells (release 1.3), against about
+  47,000, judged by the project's own check. It is a size target, not part
+  of the completion criterion.
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
@@ -106,6 +135,13 @@ with 5,794.2 um2 of macros. With its flops swapped for their scan twins, it
 has 7,682.2 um2 of cells, which gives a core of 190.782 x 127.170 um and a die
 of 192.942 x 129.330 um at 55.97% starting utilization and 3:2. From here on,
 an RTL change needs a reason from a report, a review or a failing test.
+
+One change followed, at commit 82b02ab, for the failing fabric reset test
+of the top-level bench (a fabric reset in the first data cycle of a
+`WEIGHT` write stored a weight that nobody wrote): the register crossing
+raises the core request two `hclk` edges later. The repaired RTL
+synthesizes to 50,248 cells, and with its flops swapped for their scan twins
+it has 7,679.6 um2 of cells, so the outline stays as it is (run r49).
 
 ## What you need
 
