@@ -113,10 +113,10 @@ Two items stay open, both listed in [signoff/pending](signoff/pending):
   its first data cycle lets the core store bits 7 to 0 of whatever `hwdata`
   carries at that edge: with `SESSION` 37 at weight 95, a write of 106 cut
   25 ps after its address phase, while the master in reset drove 0xE7, left
-  the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut weight
-  write completes in whole or not at all, therefore holds on the repaired
-  RTL and not on release 1.3's layout. Run r49 of the repaired RTL stopped in the trunk
-  stage; the cause and the placement trials are in
+  the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut
+  weight write completes in whole or not at all, therefore holds on the
+  repaired RTL and not on release 1.3's layout. Run r49 of the repaired RTL
+  stopped in the trunk stage; the cause and the placement trials are in
   [runs/runs.rst](runs/runs.rst), "r47 to r49".
 - The block places 54,574 standard cells (release 1.3), against about
   47,000, judged by the project's own check. It is a size target, not part
