@@ -766,7 +766,7 @@ trunk round the tag table's macros, whose obstructions stop at M4, though M5
 and M6 over them are lightly used: in run r34 one trunk took 164.7 um where
 it takes 71.2 um alone, and its far pin read 94.8 ps of clock transition at
 SS. The trunk stage therefore routes the trunks again alone with the global
-router, on M5 to M7, and a trunk whose route among the other nets is more
+router, on M5 to M7 and without the trunk rule, and a trunk whose route among the other nets is more
 than 1.2 times and 10 um longer than its route alone takes the route alone.
 The stage writes each trunk's routed length after the first routing against
 both global routes to ``reports/trunk_lengths.txt``, worst ratio first, and
