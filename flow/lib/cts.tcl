@@ -5,6 +5,7 @@ source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
+source flow/lib/trunk_spacing.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
@@ -237,6 +238,74 @@ foreach {iterm source} $macro_clocks {
     [[$best getInst] getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
+
+# Give the registers far from their leaf buffer a leaf buffer of their own,
+# fed from the same trunk net and placed among them. A leaf net is routed on
+# M2 to M4, and in run r51 one leaf net's branch to six registers 26 um from
+# its BUFx8 detoured 70 um on M3, which gave them 126.7 ps of clock transition
+# at TT.
+lassign [clock_nets $cts_clock_ports] trunk_nets leaf_nets
+set reach [expr {round($cts_leaf_reach * $dbu)}]
+set split 0
+foreach net $leaf_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set leaf_buffer [$driver getInst]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+
+  if {[llength $far] == $loads} continue
+
+  # Group the far registers round the farthest one left, within half the reach
+  while {[llength $far]} {
+    set far [lsort -integer -decreasing -index 3 $far]
+    lassign [lindex $far 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_split_$split]
+    set split_net [odb::dbNet_create $block clknet_split_$split]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "cts: $split leaf buffers added for registers over $cts_leaf_reach um from theirs"
 global_connect
 
 # Stitch the chains again in the order of the leaf clock buffers
@@ -299,6 +368,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 recover_hold_cells [new_hold_cells $hold_before] $cts_hold_margin $cts_setup_margin $cts_hold_cells
 detailed_placement
 optimize_mirroring
+space_trunk_cells $cts_clock_ports
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -107,7 +107,8 @@ set obstructions [close_layers $windows {}]
 puts "drt_trunks: [llength $trunk_nets] trunk nets, [llength $windows] pin windows,\
   [llength $obstructions] obstructions on [join [lmap layer $closed_layers {$layer getName}] {, }], [llength $hidden] nets hidden"
 set_routing_layers -signal [join $route_signal_layers -]
-detailed_route -output_drc [file join $reports drt_trunks_violations.rpt] -verbose 1
+detailed_route -output_drc [file join $reports drt_trunks_violations.rpt] -verbose 1 \
+  -droute_end_iter $cts_trunk_first_passes
 
 # Open the layers again and show the other nets
 foreach obstruction $obstructions {

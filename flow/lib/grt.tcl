@@ -4,6 +4,8 @@ source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
+source flow/lib/clocks.tcl
+source flow/lib/trunk_spacing.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
@@ -145,6 +147,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
+space_trunk_cells $cts_clock_ports
 check_placement -verbose
 tee -file [file join $reports grt_incremental.rpt] [list global_route -end_incremental -verbose]
 set channel [open [file join $reports grt_incremental.rpt]]

@@ -23,6 +23,11 @@ set cts_gate_root_buffer 0
 set cts_macro_clock_pin clk
 set cts_macro_buffer BUFx8_ASAP7_75t_L
 
+# Leaf reach: registers farther than this from their leaf buffer get a leaf
+# buffer of their own. On run r51's tree, 15 um would have added 187 leaf
+# buffers, 20 um adds 50.
+set cts_leaf_reach 20.0
+
 # Trunks above the leaf buffers: the long-life grade's trunk layers, with
 # double spacing there
 set cts_trunk_rule clock_trunk
@@ -37,6 +42,20 @@ set cts_trunk_rule clock_trunk
 # windows, and each window still keeps twice the wall's width past its pin.
 set cts_trunk_pin_window 0.36
 set cts_trunk_pin_wall 0.05
+
+# Trunk cell spacing: after the tree and after global routing, a clock cell
+# whose trunk pin stands within the spacing of another net's trunk pin on
+# another cell, or within the clearance of an M5 strap, moves along its row
+# or two rows, up to the move limit, where none does. Two windows and the
+# wall would need 0.77 um, which left 31 of 995 trunk cells on run r51's
+# global routes without a place within 5 um; 0.5 um left 5.
+set cts_trunk_pin_spacing 0.5
+set cts_trunk_strap_clearance 0.15
+set cts_trunk_move_limit 5.0
+
+# Router passes of the first trunk routing. The repair rounds take what it
+# leaves. In run r51 it ran all 64 passes, 6,193 s, and left 6 violations.
+set cts_trunk_first_passes 24
 
 # Trunk repair rounds: after the first routing, the trunks that still leave
 # the trunk layers beyond the clock-layer rule's window of their own pins
