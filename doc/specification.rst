@@ -594,6 +594,22 @@ their wire they would break the 90 ps clock transition. The other five have
 6 to 8 registers, and none of their pins failed the clock-layer check in
 run r28.
 
+Registers more than 20 um from their leaf buffer get a BUFx8 of their own,
+fed from the same trunk net and placed at their centre, one for each group
+of such registers within 10 um of the farthest. A leaf net routes on M2 to
+M4, and a long branch there can detour: in run r51 six registers 26 um from
+their buffer hung on about 70 um of M3 and read 126.7 ps of clock
+transition at TT, where sign-off allows 60 ps. On r51's tree this adds 50
+leaf buffers.
+
+Every clock cell on a trunk net keeps its trunk pins at least 0.5 um from
+the trunk pins of other nets on other cells, and 0.15 um from the M5
+straps, because the trunk stage needs room beside each pin for its via
+stack to M5 (see Power and routing). After the tree is built, and again
+after global routing, a cell that breaks this moves to the nearest place
+along its row, or two or four rows away, within 8 um where it does not, and
+the other cells are then legalized round the clock cells.
+
 Floorplan
 ---------
 
@@ -741,8 +757,9 @@ each window ends 0.025 um short of the middle between them, but reaches at
 least 0.1 um past its pin, since a stack walled in closer found no legal
 landing. A trunk can still drop below M5 inside the window of another net's
 pin: the other pin of its own buffer or clock gate, 0.12 um away, whose
-window overlaps its own, or a pin that it passes over. After the first
-routing the stage therefore finds each trunk with a wire or via on M2 to M4
+window overlaps its own, or a pin that it passes over. The first routing
+runs at most 24 router passes, since in run r51 it ran all 64 and still
+left 6 violations. After it the stage therefore finds each trunk with a wire or via on M2 to M4
 farther than the clock-layer rule's 0.384 um from its own pins, and routes
 those again in repair rounds, each in a session of its own. A round takes a
 batch of them whose pins stand at least 0.77 um apart (two windows and the

@@ -77,6 +77,16 @@ proc spacing_conflicts {name x y} {
   return $count
 }
 
+# The row orientation that a cell orientation fits. Mirroring about the
+# vertical axis keeps a cell in its row.
+proc spacing_row_orient {orient} {
+  switch $orient {
+    MY {return R0}
+    R180 {return MX}
+    default {return $orient}
+  }
+}
+
 # Tell whether a cell fits at a location: inside a row of its orientation,
 # clear of fixed cells, blockages and the other trunk cells
 proc spacing_fits {name x y width height orient} {
@@ -84,7 +94,7 @@ proc spacing_fits {name x y width height orient} {
   set inside 0
   foreach row $spacing_rows {
     lassign $row row_y row_x0 row_x1 row_orient
-    if {$row_y == $y && $row_orient eq $orient && $x >= $row_x0 && $x + $width <= $row_x1} {
+    if {$row_y == $y && $row_orient eq [spacing_row_orient $orient] && $x >= $row_x0 && $x + $width <= $row_x1} {
       set inside 1
       break
     }
@@ -108,7 +118,7 @@ proc spacing_fits {name x y width height orient} {
 
 # Move the clock cells whose trunk pins stand closer than the spacing to a
 # trunk pin of another net, or beside an M5 strap, to the nearest place along
-# their row, or two rows up or down, where none does. The trunk stage opens
+# their row, or two or four rows up or down, where none does. The trunk stage opens
 # a window round each trunk pin for its via stack, and in run r51 the 13 nets
 # that never reached the trunk layers left at pins 0.05 to 0.21 um from
 # another net's trunk pin, or under an M5 strap. The trunk cells then stay
@@ -181,11 +191,11 @@ proc space_trunk_cells {ports} {
     spacing_add spacing_obstacles $corners [list "" {*}$corners]
   }
 
-  # Try the places nearest first: along the row, then two rows away, where
-  # the orientation and so the pins' offsets stay the same
+  # Try the places nearest first: along the row, then two or four rows away,
+  # where the orientation and so the pins' offsets stay the same
   set steps {}
   for {set dx 0} {$dx <= $limit} {incr dx $site_width} {
-    foreach dy [list 0 [expr {2 * $row_height}] [expr {-2 * $row_height}]] {
+    foreach dy [list 0 [expr {2 * $row_height}] [expr {-2 * $row_height}] [expr {4 * $row_height}] [expr {-4 * $row_height}]] {
       foreach sign {1 -1} {
         if {$dx == 0 && ($sign < 0 || $dy == 0)} continue
         lappend steps [list [expr {$dx + abs($dy)}] [expr {$sign * $dx}] $dy]

@@ -46,12 +46,14 @@ set cts_trunk_pin_wall 0.05
 # Trunk cell spacing: after the tree and after global routing, a clock cell
 # whose trunk pin stands within the spacing of another net's trunk pin on
 # another cell, or within the clearance of an M5 strap, moves along its row
-# or two rows, up to the move limit, where none does. Two windows and the
-# wall would need 0.77 um, which left 31 of 995 trunk cells on run r51's
-# global routes without a place within 5 um; 0.5 um left 5.
+# or two or four rows, up to the move limit, where none does. Two windows
+# and the wall would need 0.77 um, which left 31 of 995 trunk cells on run
+# r51's global routes without a place within 5 um. At 0.5 um, five level-5
+# heap gates on the clock-tree database of the current placement found none
+# within 5 um, and all found one within 8 um.
 set cts_trunk_pin_spacing 0.5
 set cts_trunk_strap_clearance 0.15
-set cts_trunk_move_limit 5.0
+set cts_trunk_move_limit 8.0
 
 # Router passes of the first trunk routing. The repair rounds take what it
 # leaves. In run r51 it ran all 64 passes, 6,193 s, and left 6 violations.
