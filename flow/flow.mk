@@ -87,7 +87,7 @@ $(FLOW_BUILD)/trunks.stamp: $(FLOW_BUILD)/grt.odb flow-force
 
 # The first routing, then repair rounds, each in a session of its own
 $(FLOW_BUILD)/trunks.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/trunks.stamp
-	@rm -f $(FLOW_BUILD)/trunks_*.odb $(FLOW_BUILD)/trunks_*.log $(FLOW_BUILD)/trunks_*.batch
+	@rm -f $(FLOW_BUILD)/trunks_*.odb $(FLOW_BUILD)/trunks_*.log $(FLOW_BUILD)/trunks_*.batch $(FLOW_BUILD)/trunks_*.companions
 	@$(FLOW_LOG) "trunk routing" $(FLOW_BUILD)/trunks.log $(FLOW_OPENROAD) flow/lib/drt_trunks.tcl
 	@grep '^drt_trunks:' $(FLOW_BUILD)/trunks.log
 	@sh flow/lib/trunk_rounds.sh $(FLOW_BUILD) $(FLOW_OPENROAD)

@@ -30,21 +30,30 @@ if {[llength $strays] == 0} {
   exit
 }
 
+# Stop after the round limit, since a net routed again beside a stray one
+# can stray in its turn
+if {$round > $cts_trunk_round_limit} {
+  puts "drt_trunks: done, round limit $cts_trunk_round_limit reached, [llength $strays] stray trunk nets left"
+  exit
+}
+
 # Stop when the round before brought none of its batch back to the trunk
-# layers. The other trunks keep their wires, so no round adds a stray net;
-# with this stop the rounds end after at most as many repairs as the first
-# routing left stray nets.
+# layers, although it routed again the held trunks beside its stray nets
 set stray_names [dict create]
 foreach net $strays {
   dict set stray_names [$net getName] 1
 }
 set last_batch [file join $out trunks_[expr {$round - 1}].batch]
+set back -1
 if {$round > 2} {
   set channel [open $last_batch]
   set names [split [string trim [read $channel]] \n]
   close $channel
+  set channel [open [file join $out trunks_[expr {$round - 1}].companions]]
+  set last_companions [string trim [read $channel]]
+  close $channel
   set back [llength [lmap name $names {expr {[dict exists $stray_names $name] ? [continue] : $name}}]]
-  if {$back == 0} {
+  if {$back == 0 && $last_companions ne ""} {
     puts "drt_trunks: done, round [expr {$round - 1}] brought none of its [llength $names] trunk nets back to\
       the trunk layers, [llength $strays] stray trunk nets left"
     exit
@@ -77,6 +86,56 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 set channel [open [file join $out trunks_$round.batch] w]
 puts $channel [join [lmap net $batch {$net getName}] \n]
 close $channel
+
+# Route again, beside each batch net that the round before took and could
+# not bring back, the held trunks whose pins stand within the batch gap of
+# its pins, so that the router can move their via stacks too. In run r51
+# the same six nets stayed stray from round 4 on, each beside a held
+# trunk's pin. Only the stray nets count for the stop above.
+set companions {}
+if {$round > 2} {
+  set last_names [dict create]
+  foreach name $names {
+    dict set last_names $name 1
+  }
+  set chosen [dict create]
+  foreach net $batch {
+    dict set chosen [$net getName] 1
+  }
+  foreach net $batch {
+    if {![dict exists $last_names [$net getName]]} continue
+    set pins [pin_bboxes $net]
+    foreach other $trunk_nets {
+      if {[dict exists $chosen [$other getName]] || [dict exists $stray_names [$other getName]]} continue
+      set close 0
+      foreach other_pin [pin_bboxes $other] {
+        lassign $other_pin ox0 oy0 ox1 oy1
+        foreach pin $pins {
+          lassign $pin px0 py0 px1 py1
+          if {$ox0 - $batch_gap < $px1 && $ox1 + $batch_gap > $px0 && $oy0 - $batch_gap < $py1 && $oy1 + $batch_gap > $py0} {
+            set close 1
+            break
+          }
+        }
+        if {$close} break
+      }
+      if {$close} {
+        lappend companions $other
+        dict set chosen [$other getName] 1
+      }
+    }
+  }
+}
+puts "drt_trunks: round $round routes [llength $companions] held trunk nets again beside the batch nets that stayed stray[join [linsert [lmap net $companions {$net getName}] 0 {}] {, }]"
+if {$back == 0 && [llength $companions] == 0} {
+  puts "drt_trunks: done, round [expr {$round - 1}] brought none of its [llength $names] trunk nets back to\
+    the trunk layers, and no held trunk stands beside them, [llength $strays] stray trunk nets left"
+  exit
+}
+set channel [open [file join $out trunks_$round.companions] w]
+puts $channel [join [lmap net $companions {$net getName}] \n]
+close $channel
+lappend batch {*}$companions
 
 # Take the batch's wires off, keeping their guides. Keep the other trunks'
 # wires without guides, and leave holes round their shapes on the closed
