@@ -1,6 +1,10 @@
 # Clock trunk routing: shared procedures and settings of the trunk stage
 # (flow/lib/drt_trunks.tcl) and its repair rounds (flow/lib/drt_trunks_round.tcl)
 
+# Last repair round, since a held trunk routed again beside a stray net can
+# stray in its turn
+set cts_trunk_round_limit 12
+
 # Measure a net's global route from its guides. A guide spans whole gcells,
 # so its length less its width is the length of wire along it.
 proc guide_length {net} {

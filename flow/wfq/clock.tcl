@@ -89,7 +89,6 @@ set cts_trunk_first_passes 24
 set cts_trunk_batch_gap 0.77
 set cts_trunk_round_reach 8
 set cts_trunk_hole_clearance 0.1
-set cts_trunk_round_limit 12
 
 # Trunk detours: the trunk stage routes the trunks again alone with the
 # global router, and a trunk whose global route among the other nets is
