@@ -37,34 +37,44 @@ if {$round > $cts_trunk_round_limit} {
   exit
 }
 
-# Stop when the round before brought none of its batch back to the trunk
-# layers, although it routed again the held trunks beside its stray nets
+# Read what the round before took and brought back
 set stray_names [dict create]
 foreach net $strays {
   dict set stray_names [$net getName] 1
 }
-set last_batch [file join $out trunks_[expr {$round - 1}].batch]
+set names {}
+set last_companions {}
 set back -1
 if {$round > 2} {
-  set channel [open $last_batch]
+  set channel [open [file join $out trunks_[expr {$round - 1}].batch]]
   set names [split [string trim [read $channel]] \n]
   close $channel
   set channel [open [file join $out trunks_[expr {$round - 1}].companions]]
   set last_companions [string trim [read $channel]]
   close $channel
   set back [llength [lmap name $names {expr {[dict exists $stray_names $name] ? [continue] : $name}}]]
-  if {$back == 0 && $last_companions ne ""} {
-    puts "drt_trunks: done, round [expr {$round - 1}] brought none of its [llength $names] trunk nets back to\
-      the trunk layers, [llength $strays] stray trunk nets left"
-    exit
-  }
 }
 
-# Take a batch of the stray nets, in name order, whose pins stand no closer
-# than the batch gap to the pins of a net already taken
+# Take a batch of the stray nets whose pins stand no closer than the batch
+# gap to the pins of a net already taken: first those that the round before
+# did not take, then the others, each in name order. In trial r54a a net
+# that stayed stray kept its neighbour 0.59 um away out of every batch.
+set last_names [dict create]
+foreach name $names {
+  dict set last_names $name 1
+}
+set fresh {}
+set again {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $strays] {
+  if {[dict exists $last_names [$net getName]]} {
+    lappend again $net
+  } else {
+    lappend fresh $net
+  }
+}
 set batch {}
 set taken {}
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $strays] {
+foreach net [concat $fresh $again] {
   set pins [pin_bboxes $net]
   set free 1
   foreach pin $pins {
@@ -89,15 +99,13 @@ close $channel
 
 # Route again, beside each batch net that the round before took and could
 # not bring back, the held trunks whose pins stand within the batch gap of
-# its pins, so that the router can move their via stacks too. In run r51
-# the same six nets stayed stray from round 4 on, each beside a held
-# trunk's pin. Only the stray nets count for the stop above.
+# its pins, or whose wires pass within it, so that the router can move their
+# via stacks and wires too. In run r51 the same six nets stayed stray from
+# round 4 on, each beside a held trunk's pin, and in trial r54a a net whose
+# pin had no other trunk pin within 0.86 um climbed to M5 1.94 um away.
+# Only the stray nets count for the stop above.
 set companions {}
 if {$round > 2} {
-  set last_names [dict create]
-  foreach name $names {
-    dict set last_names $name 1
-  }
   set chosen [dict create]
   foreach net $batch {
     dict set chosen [$net getName] 1
@@ -108,8 +116,8 @@ if {$round > 2} {
     foreach other $trunk_nets {
       if {[dict exists $chosen [$other getName]] || [dict exists $stray_names [$other getName]]} continue
       set close 0
-      foreach other_pin [pin_bboxes $other] {
-        lassign $other_pin ox0 oy0 ox1 oy1
+      foreach other_box [concat [pin_bboxes $other] [wire_boxes $other]] {
+        lassign $other_box ox0 oy0 ox1 oy1
         foreach pin $pins {
           lassign $pin px0 py0 px1 py1
           if {$ox0 - $batch_gap < $px1 && $ox1 + $batch_gap > $px0 && $oy0 - $batch_gap < $py1 && $oy1 + $batch_gap > $py0} {
@@ -126,12 +134,17 @@ if {$round > 2} {
     }
   }
 }
-puts "drt_trunks: round $round routes [llength $companions] held trunk nets again beside the batch nets that stayed stray[join [linsert [lmap net $companions {$net getName}] 0 {}] {, }]"
-if {$back == 0 && [llength $companions] == 0} {
+
+# Stop when the round before brought none of its batch back, no stray net
+# is left that it did not take, and it had already routed the held trunks
+# beside its nets again, or none stands beside them
+set fresh_taken [llength [lmap net $batch {expr {[dict exists $last_names [$net getName]] ? [continue] : $net}}]]
+if {$back == 0 && $fresh_taken == 0 && ($last_companions ne "" || [llength $companions] == 0)} {
   puts "drt_trunks: done, round [expr {$round - 1}] brought none of its [llength $names] trunk nets back to\
-    the trunk layers, and no held trunk stands beside them, [llength $strays] stray trunk nets left"
+    the trunk layers, [llength $strays] stray trunk nets left"
   exit
 }
+puts "drt_trunks: round $round routes [llength $companions] held trunk nets again beside the batch nets that stayed stray[join [linsert [lmap net $companions {$net getName}] 0 {}] {, }]"
 set channel [open [file join $out trunks_$round.companions] w]
 puts $channel [join [lmap net $companions {$net getName}] \n]
 close $channel

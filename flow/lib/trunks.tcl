@@ -103,6 +103,26 @@ proc pin_shapes {net} {
   return $boxes
 }
 
+# A net's wire and via shapes on every layer, as lists of x0, y0, x1 and y1
+proc wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 # A net's wire and via shapes on the closed layers, as lists of level, x0, y0,
 # x1 and y1. A via counts on its bottom and top layers with its whole box.
 proc closed_shapes {net} {
