@@ -92,20 +92,27 @@ Layout and flow
   on run r49's five level-5 heap trunks. Why five trunks of one rule give a
   usage of 1,000 on one M6 edge was not found; the guides of a trunk that
   takes its route alone no longer reserve the rule's spacing.
-- The trunk stage's first routing of the current RTL's layout does not
-  converge. In run r51 it took all 64 of the router's passes (1 h 43 min,
-  against 993 s and 6 passes in release 1.3's run r47) and kept 6
-  violations, each against the stage's own obstructions 0.17 to 0.38 um
-  from the input pin of a BUFx12 leaf buffer, with the input pin of a leaf
-  buffer of another gated tree within 1 um. Its repair rounds then brought
-  the 48 stray trunks down to 14 and stopped there, where release 1.3
-  reached 0 from 30. Release 1.3's global routes have as many trunk pins
-  of different nets within 0.77 um of each other (390, against 384 in
-  r51), so pin crowding alone does not explain it. The clock gates of heap
-  level 5 stand within 17.5 by 5.1 um at the trunk stage (release 1.3:
-  44.9 by 15.9 um), since the clock-tree stage leaves each gate within a
-  few um of the middle of its leaf buffers; a grid for the gates at
-  placement did not change that (r51).
+- The trunk stage's first routing of run r51's layout did not converge
+  (all 64 passes, 6 violations left), and its repair rounds stopped at 14
+  stray trunks. With the trunk cells spaced 0.5 um from other nets' trunk
+  pins and 0.15 um from the M5 straps, the first routing converges in 6
+  passes on r51's global routes (trial r54a) and on r54's, but it still
+  leaves 39 to 49 stray trunks, against 30 in release 1.3, so the rounds
+  carry most of the work, at 10 to 22 minutes a round. The rounds of the
+  current commit, which take fresh nets first and route held trunks again
+  beside a stuck net, reached 0 only on trial r54a, whose rounds 2 to 8 ran
+  older versions of the round script, and they stop after round 12 whatever
+  is left.
+- The spacing moves trunk cells after the clock-tree stage's last repair
+  and after the global-route stage's, so the moved cells' clock arrivals
+  are first timed by the next stage. r54's global-route stage reached
+  +0.04 ps of setup after its setup repair and ended at -52.0 ps; how much
+  of that the 1,158 hold buffers and how much the last legalization and
+  spacing cost is in trial r54g's reading (*Runs*, "r54 and r55").
+- The leaf buffers for far registers go only where a register is more than
+  20 um from its leaf buffer. r51's slowest leaf branch was 26 um long, so
+  a leaf net whose route detours within 20 um is not caught, and no check
+  before sign-off reads the clock transition on the routed wires.
 - The hold-cell recovery judges a change by the slacks at the cell's loads
   and its driver with placement parasitics, and the global-route stage can
   only take out BUFx2 there, since the delay cells are not freed in it.
@@ -134,11 +141,14 @@ Runs and checks
   failed on its bad input.
 - The flow of the current commit is not release 1.3's (commit e73a77b):
   placement rebuilds the ``scan_en`` tree after global placement (commit
-  bc0399f) and the trunk stage makes the trunks' route alone without the
-  trunk rule (commit be5554b). Run r49 of this flow stopped in the trunk
-  stage, and run r51, whose placement also had a clock gate grid that the
-  current commit has taken out, reached GDS with 28 clock-layer
-  violations on 13 trunk nets. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
+  bc0399f), the trunk stage makes the trunks' route alone without the
+  trunk rule (commit be5554b), and the clock tree and the trunk stage
+  change as told above (commits d3775cc to d774ec9). Run r51, of an
+  earlier flow, reached GDS with 28 clock-layer violations on 13 trunk
+  nets, and no run of the current flow has reached detailed routing.
+  r55 ran the current trunk stage on r54's global routes, which
+  the global-route stage of commit 9b3fa0b made; that stage's inputs
+  equal the current commit's. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
   flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
   a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
 - Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs

@@ -30,23 +30,35 @@ request two `hclk` edges after a core access starts, and drops it if the
 fabric reset has asserted by then. The top-level bench's fabric reset test
 fails on release 1.3's RTL and passes on the repaired one, and `signoff run
 signoff/wfq.toml --only lock,design,bench,coverage,mutants` passes on the
-current commit. The repaired RTL has no signed-off layout. Run r51 laid it
-out to GDS with 0 routing violations, but the trunk stage does not converge on that
-layout: its first trunk routing took all 64 of the router's passes, and the
-repair rounds brought the stray trunks only from 48 to 14, where they
-stayed, while release 1.3's went from 30 to 0 in four rounds. The
-clock-layer check reads 28 violations on 13 trunk nets of r51's layout,
-which misses the bar of 0, and `signoff run` on it reads SIGNOFF FAIL, with
-setup +2.97 ps and hold +2.94 ps but 13 register clock pins at 126.66 ps of
-transition at TT against 60 ps (see [runs/runs.rst](runs/runs.rst), "r51
-and r52"). r51 also ran a placement step that the current commit has taken
-out again, since it had no effect on the trunks. Commits bc0399f (the
+current commit. The repaired RTL has no signed-off layout. Run r51 laid it out to GDS with
+0 routing violations, but its trunk stage did not converge: the first trunk
+routing took all 64 of the router's passes, and the repair rounds brought
+the stray trunks only from 48 to 14. Its clock-layer check reads 28
+violations on 13 trunk nets, which misses the bar of 0, and `signoff run`
+on it reads SIGNOFF FAIL, with setup +2.97 ps and hold +2.94 ps but 13
+register clock pins at up to 126.66 ps of transition at TT against 60 ps,
+on leaf branches that run far from their buffers (see
+[runs/runs.rst](runs/runs.rst), "r51 and r52").
+
+The current commit's flow changes the clock tree and the trunk stage for
+both causes. Registers more than 20 um from
+their leaf buffer get one of their own, every clock cell keeps its trunk
+pins 0.5 um from other nets' trunk pins and 0.15 um from the M5 straps,
+and the repair rounds also route again the held trunks beside a net that
+stays stray (commits d3775cc to d774ec9). On the repaired RTL's placement
+the first trunk routing then converges in 6 passes (run r54), and on r51's
+global routes the rounds reach 0 stray trunks (trial r54a). No run of the
+current commit has reached GDS: r55, its trunk stage on r54's global
+routes, had 2 stray trunks left after five routings and was in its sixth
+round when this was written, and r54's global routes end
+at -52.0 ps of setup at SS, where r51's ended at -12.4 ps; whether the
+routed-database stage recovers that was not seen, since no run got there (see
+[runs/runs.rst](runs/runs.rst), "r54 and r55"). Commits bc0399f (the
 `scan_en` tree rebuilt after global placement) and be5554b (the trunks'
-route alone made without the trunk rule) change the flow for that layout
-and are not part of release 1.3. The clock-layer check now judges every
-clock net that feeds a buffer, inverter or clock gate (commit 55c1e9c); on
-release 1.3's layout, rebuilt as run r47, it reads 0 violations on all 229
-trunk nets.
+route alone made without the trunk rule) also change the flow against
+release 1.3. The clock-layer check judges every clock net that feeds a
+buffer, inverter or clock gate (commit 55c1e9c); on release 1.3's layout,
+rebuilt as run r47, it reads 0 violations on all 229 trunk nets.
 
 Against release 1.2, release 1.3 routes the stray trunks again in repair
 rounds until none is left, with a batch gap of 0.77 um, windows clipped
@@ -123,10 +135,13 @@ Two items stay open, both listed in [signoff/pending](signoff/pending):
   the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut
   weight write completes in whole or not at all, therefore holds on the
   repaired RTL and not on release 1.3's layout. On the repaired RTL's layout
-  the trunk stage does not reach 0 stray trunks, and the clock-layer check
-  reads 28 violations on 13 trunk nets (run r51); the runs and
-  what was measured are in [runs/runs.rst](runs/runs.rst), "r47 to r49" and
-  "r51 and r52".
+  of run r51 the clock-layer check reads 28 violations on 13 trunk nets and
+  13 register clock pins miss the transition limit at TT. The current
+  commit's flow spaces the trunk cells, splits far leaf branches and routes
+  held trunks again beside stuck ones, and its run r55 had not reached
+  detailed routing when the work stopped; the runs and what was measured
+  are in [runs/runs.rst](runs/runs.rst), "r47 to r49", "r51 and r52" and
+  "r54 and r55".
 - The block places 54,574 standard cells (release 1.3), against about
   47,000, judged by the project's own check. It is a size target, not part
   of the completion criterion.
