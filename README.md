@@ -49,8 +49,10 @@ stays stray (commits d3775cc to d774ec9). On the repaired RTL's placement
 the first trunk routing then converges in 6 passes (run r54), and on r51's
 global routes the rounds reach 0 stray trunks (trial r54a). No run of the
 current commit has reached GDS: r55, its trunk stage on r54's global
-routes, had 2 stray trunks left after five routings and was in its sixth
-round when this was written, and r54's global routes end
+routes, went from 39 stray trunks to 2 in five routings, to 9 in the
+sixth, when held trunks routed again beside the last two strayed in their
+turn, and to 5 in the seventh, and was in its eighth round when this was
+written, and r54's global routes end
 at -52.0 ps of setup at SS, where r51's ended at -12.4 ps; whether the
 routed-database stage recovers that was not seen, since no run got there (see
 [runs/runs.rst](runs/runs.rst), "r54 and r55"). Commits bc0399f (the
