@@ -306,6 +306,12 @@ foreach net $leaf_nets {
   }
 }
 puts "cts: $split leaf buffers added for registers over $cts_leaf_reach um from theirs"
+
+# Size up the drivers of the clock nets whose loads see too slow a clock. A
+# far-register leaf buffer hangs on its leaf buffer's input net, far from the
+# net's driver, and in run r56 84 such inputs read up to 100.2 ps at SS on the
+# routed wires, against the 90 ps target.
+repair_clock_slews $cts_clock_ports $cts_clock_slew_target $cts_clock_sizes $cts_clock_slew_passes
 global_connect
 
 # Stitch the chains again in the order of the leaf clock buffers
@@ -334,6 +340,12 @@ tee -file [file join $out cts_sdc.log] [list read_sdc $design_sdc]
 set_propagated_clock [all_clocks]
 
 source flow/lib/post_place.tcl
+
+# Limit the fanout that the transition repairs leave, since the global-route
+# estimate leaves out each load's own pin wiring: in run r56 a BUFx12f driving
+# 70 scan enable pins passed the 20% margin on the global routes and read up
+# to 168.6 ps at SS routed.
+set_max_fanout $route_max_fanout [current_design]
 estimate_parasitics -placement
 report_clock_skew > [file join $reports cts_skew.rpt]
 

@@ -21,6 +21,12 @@ set_propagated_clock [all_clocks]
 
 source flow/lib/post_place.tcl
 
+# Limit the fanout that the transition repairs leave, since the global-route
+# estimate leaves out each load's own pin wiring: in run r56 a BUFx12f driving
+# 70 scan enable pins passed the 20% margin on the global routes and read up
+# to 168.6 ps at SS routed.
+set_max_fanout $route_max_fanout [current_design]
+
 # Put a buffer beside each clock pin and move each output's own buffer beside
 # its pin. The ports' BUFx2 drivers and 10 fF loads break the transition
 # limits over the wire to the tree's root or to a buffer inside the core.
@@ -179,6 +185,38 @@ if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
   set overflow [expr {max($overflow, $incremental_overflow)}]
 }
 
+# Repair transitions on the final routes, and route again what that repair
+# changes, until a repair finds nothing. The reroute after the last repair
+# can give a net a longer route than that repair saw: in run r56 the net to a
+# tag-table write data register's D pin read 316.9 ps on the stage's final
+# routes, 69.3 ps on the same net routed again from scratch, and 262.8 ps
+# routed.
+proc design_state {} {
+  set block [ord::get_db_block]
+  return [list [llength [$block getInsts]] [format %.6f [expr {[rsz::design_area] * 1e12}]]]
+}
+set final_repairs 0
+for {set round 1} {$round <= $grt_final_repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set before [design_state]
+  repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  if {[design_state] eq $before} break
+  incr final_repairs
+  global_route -start_incremental
+  detailed_placement
+  space_trunk_cells $cts_clock_ports
+  check_placement -verbose
+  set route_report_file [file join $reports grt_incremental_final_$round.rpt]
+  tee -file $route_report_file [list global_route -end_incremental -verbose]
+  set channel [open $route_report_file]
+  set route_report [read $channel]
+  close $channel
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_report -> incremental_overflow]} {
+    set overflow [expr {max($overflow, $incremental_overflow)}]
+  }
+}
+puts "grt: $final_repairs transition repairs on the final routes, each routed again"
+
 # Report timing at each corner from the global routes
 estimate_parasitics -global_routing
 foreach corner [dict keys $kit_corners] {
@@ -195,6 +233,9 @@ foreach corner [dict keys $kit_corners] {
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 puts $summary "global route overflow $overflow"
+set channel [open [file join $reports grt_electrical.rpt]]
+puts $summary "transition, capacitance and fanout violations on the final routes [regexp -all {VIOLATED} [read $channel]]"
+close $channel
 close $summary
 
 # Save a picture of the routing congestion

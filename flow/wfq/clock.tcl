@@ -28,6 +28,19 @@ set cts_macro_buffer BUFx8_ASAP7_75t_L
 # buffers, 20 um adds 50.
 set cts_leaf_reach 20.0
 
+# Clock-net transition: once the tree is built and its clocks propagated,
+# the driver of every clock net whose loads read more than the target on the
+# placement estimate is sized up one step along its list, pass by pass. The
+# target leaves 20 ps to the 90 ps limit at SS: on run r58's clock tree the
+# estimate at clkbuf_split_30/A read 101.3 ps, where the routed wires of run
+# r56, whose tree run r54 built from the same stage inputs, read 100.2 ps. In
+# a trial on a tree of the same placement, 32 drivers sized up, most of them
+# the heap's level-5 gates to ICGx5, took the worst clock net from 104.8 ps
+# to 70.4 ps.
+set cts_clock_slew_target 70.0
+set cts_clock_sizes {{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}}
+set cts_clock_slew_passes 6
+
 # Trunks above the leaf buffers: the long-life grade's trunk layers, with
 # double spacing there
 set cts_trunk_rule clock_trunk
