@@ -66,7 +66,7 @@ $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
 
 # Clock tree, with setup and hold repair
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/place.odb flow/lib/cts.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/trunk_spacing.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/place.odb flow/lib/cts.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
 	@$(FLOW_LOG) "clock tree" $(FLOW_BUILD)/cts.log $(FLOW_OPENROAD) flow/lib/cts.tcl

@@ -5,6 +5,7 @@ source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
+source flow/lib/clock_slews.tcl
 source flow/lib/trunk_spacing.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
