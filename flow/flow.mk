@@ -74,7 +74,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
 
 # Global routing, which stops on overflow
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/cts.odb flow/lib/grt.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/trunk_spacing.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/cts.odb flow/lib/grt.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 	@$(FLOW_LOG) "global routing" $(FLOW_BUILD)/grt.log $(FLOW_OPENROAD) flow/lib/grt.tcl

@@ -5,6 +5,7 @@ source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
+source flow/lib/clock_slews.tcl
 source flow/lib/trunk_spacing.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
@@ -107,6 +108,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "grt: buffered [llength $cts_clock_ports] clock ports with $repeaters repeaters, moved $moved output buffers to their pins"
 global_connect
+
+# Size up the drivers of the clock nets whose loads see too slow a clock, once
+# more on the legalized and spaced tree
+repair_clock_slews $cts_clock_ports $cts_clock_slew_target $cts_clock_sizes $cts_clock_slew_passes
 estimate_parasitics -placement
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
