@@ -143,83 +143,8 @@ if {[eco_misses] == 0} {
   exit
 }
 
-# Plan a split of each net whose loads still read transitions over the limit
-# on the extracted wires: a new buffer takes those loads. The global-route
-# repairs work from estimates, and in run r57 the routed wires of three nets
-# read far more: a scan enable buffer with 70 loads, 36 of them up to
-# 190 ps, and a BUFx2 51 um from its one load, at 288 ps.
-proc split_plan {} {
-  set plan [dict create]
-  foreach name [slew_violators] {
-    set pattern $name
-    if {[string first "\\\[" $name] < 0} {
-      set pattern [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-    }
-    set pin [get_pins -quiet $pattern]
-    if {$pin eq ""} {
-      error "eco: the transition report names $name, which matches no pin"
-    }
-    if {[get_property $pin direction] ne "input"} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      error "eco: the net of $name has [llength $driver] driving cell pins, so it can't be split"
-    }
-    dict lappend plan [get_full_name $driver] [sta::sta_to_db_pin $pin]
-  }
-  return $plan
-}
-
-# Split the planned nets. The buffer is the driver's own kind, or
-# eco_split_buffer where the driver is no buffer. It stands at the middle of
-# the loads that it takes, or halfway to a single load, and is legalized
-# with the other new cells.
-proc split_nets {plan} {
-  global block eco_split_buffer
-  set core [$block getCoreArea]
-  set count 0
-  dict for {driver_name loads} $plan {
-    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
-    set net [$driver getNet]
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^BUF} [$master getName]]} {
-      set master [[ord::get_db] findMaster $eco_split_buffer]
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [$load getAvgXY] ok x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
-    if {[llength $loads] == 1} {
-      lassign [$driver getAvgXY] ok driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    set buffer [odb::dbInst_create $block $master "eco_split_$count"]
-    set output [odb::dbNet_create $block "eco_split_net_$count"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: [$net getName] split, [llength $loads] loads to [$buffer getName] ([$master getName])"
-    incr count
-  }
-  return $count
-}
-
-set plan [expr {$eco_split ? [split_plan] : [dict create]}]
-if {!$eco_reroute && [dict size $plan] == 0} {
-  puts "eco: [eco_misses] misses left after the Vt swaps, none of them a transition to split;\
-    resizing and buffering are off (eco_reroute 0)"
+if {!$eco_reroute} {
+  puts "eco: [eco_misses] misses left after the Vt swaps; resizing and buffering are off (eco_reroute 0)"
   eco_write vt_swap_summary.txt
   exit
 }
@@ -252,7 +177,6 @@ foreach net [$block getNets] {
 # they are routed, so the repair keeps the flow's margins.
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $longlife_clock_trunk_layers -]
 set_global_routing_layer_adjustment [join $route_signal_layers -] $grt_adjustment
-split_nets $plan
 tee -file [file join $reports eco_grt_full.rpt] [list global_route -allow_congestion -verbose]
 global_route -start_incremental
 if {$eco_reroute} {

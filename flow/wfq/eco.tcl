@@ -21,16 +21,3 @@ set eco_route_tries 4
 # had not changed, and left 504 violations (245 shorts) after 64 passes.
 # Transitions are repaired after global routing instead.
 set eco_reroute 0
-
-# Split each net whose loads still read transitions over the limit on the
-# extracted wires after the Vt swaps, with incremental routing, and the
-# buffer for a net whose driver is no buffer. Off: in trial r57s the split
-# mended all 40 pins of run r57, but after the stage's detailed routing
-# OpenDB wrote every net's wiring in another form ("( x y ) VIA12 VIA23"),
-# and sign-off read that layout with 7 M2 wires missing from the GDS, 198
-# M2 corner-spacing errors in its DRC, and 6,681 corner-spacing and 26,457
-# minimum-area errors in its routing rules, where r57's layout, the same
-# wires but for 6 nets, had none. Why the wiring's form changes, and
-# whether the database or only its reading is at fault, was not found.
-set eco_split 0
-set eco_split_buffer BUFx4f_ASAP7_75t_R
