@@ -594,13 +594,29 @@ their wire they would break the 90 ps clock transition. The other five have
 6 to 8 registers, and none of their pins failed the clock-layer check in
 run r28.
 
-Registers more than 20 um from their leaf buffer get a BUFx8 of their own,
-fed from the same trunk net and placed at their centre, one for each group
-of such registers within 10 um of the farthest. A leaf net routes on M2 to
-M4, and a long branch there can detour: in run r51 six registers 26 um from
-their buffer hung on about 70 um of M3 and read 126.7 ps of clock
-transition at TT, where sign-off allows 60 ps. On r51's tree this adds 50
-leaf buffers.
+Registers more than 20 um from their leaf buffer get a buffer of their own,
+of their leaf buffer's size, fed from the same trunk net and placed at their
+centre, one for each group of such registers within 10 um of the farthest.
+A leaf net routes on M2 to M4, and a long branch there can detour: in run
+r51 six registers 26 um from their buffer hung on about 70 um of M3 and
+read 126.7 ps of clock transition at TT, where sign-off allows 60 ps. On
+r51's tree this adds 50 leaf buffers, and 50 on the current placement.
+
+These far-register buffers lengthen their trunk net, and on the heap's
+level-5 gates two of them take an ICGx3's net to about 105 ps at SS (run
+r58's tree, placement estimate; run r56's routed wires of a tree of the same
+inputs read 100.2 ps at such a buffer's input). So every clock net whose
+loads read more than 70 ps at SS on the placement estimate, with the clocks
+propagated through the built tree, has its driver sized up one step at a
+time: BUFx4, BUFx8, BUFx12, BUFx16f, BUFx24, or ICGx3, ICGx4, ICGx5, all
+LVT. The 70 ps leave 20 ps to the limit for the routed wires. The clock-tree
+stage runs this after the tree is built, and the global-route stage runs it
+again on the legalized and spaced tree before its own repairs. In the
+clock-tree stage the pass reads these nets low (run r59: 1 net over 70 ps),
+while a query in the same session just after the pass, and a new session
+on the database of that point, read the level-5 gate nets at up to
+104.8 ps (trial r59e). Why the pass's readings there are low was not
+found; the global-route stage's pass is the one that sizes them.
 
 Every clock cell on a trunk net keeps its trunk pins at least 0.5 um from
 the trunk pins of other nets on other cells, and 0.15 um from the M5
@@ -716,7 +732,16 @@ delay cells freed there too, setup after global routing fell from -6.0 to
 -20.1 ps. That stage repairs setup and hold on the global routes, then
 legalizes, spaces the trunk cells and reroutes the changed nets, and then
 repairs setup and hold once more: in run r54, without the second repair,
-setup fell from +0.04 ps after the first to -52.0 ps.
+setup fell from +0.04 ps after the first to -52.0 ps. Last, it repairs
+transitions on its final routes, with the 20% margin, and legalizes, spaces
+and reroutes what that changes, up to three times, until a repair finds
+nothing: in run r56 the reroute after the second repair gave the net to a
+tag-table write data register a route that read 316.9 ps, where the same
+net routed again from scratch read 69.3 ps. From the clock tree on, the
+transition repairs also keep every net other than a clock net within 32
+loads, since the global-route estimate leaves out each load's own pin
+wiring: in run r56 a BUFx12f driving 70 scan enable pins passed the margin
+on the global routes and read 168.6 ps at SS routed.
 
 The resizer fills each insertion point with its one best hold cell, an
 HB4xp67, and on run r34's routed database 1,828 of the 2,972 delayed
@@ -727,15 +752,12 @@ to the smallest delay cell with which its loads keep the 5 ps hold margin at
 both corners, its driver loses no hold below that margin and no setup slack
 falls below the setup margin. The routed-database stage swaps cells to RVT
 along every hold path under the same 5 ps margin, where setup has 30 ps of
-room, as it swaps them to SLVT along setup paths under theirs. The stage
-can also split a net whose pins still read a transition over the limit on
-the extracted wires after the swaps (a buffer of the driver's kind takes
-the loads over the limit, at their middle or halfway to a single load, and
-the changed nets are routed again), but that is off: after its detailed
-routing, sign-off read trial r57s's layout with wires missing from the GDS
-and thousands of routing-rule errors. The stage's resizer stays off too,
-since its incremental routing left hundreds of violations in runs r12 and
-r20.
+room, as it swaps them to SLVT along setup paths under theirs. It neither
+resizes nor buffers, since its incremental routing left hundreds of
+violations in runs r12 and r20, and a split of the nets still over their
+transition limit, which mended them in trial r57s, left a layout that
+sign-off read with wires missing from the GDS and thousands of
+routing-rule errors.
 
 In the flow's sessions, which load both corners, the fast corner gets the
 slow corner's clock-path derate (1.10 for 1.08), because OpenSTA's derates

@@ -110,18 +110,28 @@ Layout and flow
   is left.
 - The spacing moves trunk cells after the clock-tree stage's last repair
   and after the global-route stage's first repairs. The global-route stage
-  now repairs setup and hold once more after its last legalization, spacing
-  and reroute (r54 ended at -52.0 ps without it, r56 at -9.1 ps with it),
-  but the legalization and reroute after that second repair are not timed
-  again before the stage ends.
-- The leaf buffers for far registers hang on their leaf net far from its
-  driver, and their inputs read up to 100.2 ps at SS in run r56, over the
-  90 ps target at 84 pins, while the register pins read at most 57.5 ps.
-  No stage repairs a clock net's transition.
-- The global-route stage's last incremental reroute can give a net a
-  longer route after its last transition repair: in run r56 the net to a
-  tag-table write data register's D pin read 316.9 ps on the stage's final
-  routes and 69.3 ps on routes made again, and 262.8 ps routed.
+  repairs setup and hold once more after its legalization, spacing and
+  reroute (r54 ended at -52.0 ps without it, r56 at -9.1 ps with it), and
+  then repairs transitions on its final routes, but no setup or hold
+  repair follows those last buffers and their legalization: r59 ends the
+  stage at -10.8 ps of setup at SS and +0.8 ps of hold at FF, and the
+  routed-database stage's Vt swaps take up the rest.
+- The global-route stage repairs transitions on its final routes at most
+  three times, each followed by a legalization and reroute. If the third
+  still changes the design, the routes after it are not repaired again; the
+  stage's summary then counts the transition, capacitance and fanout
+  violations left (r59: one repair, then none found, and 0 left).
+- The clock nets are sized for their transition on the placement estimate
+  with 20 ps of room to the 90 ps limit. In the clock-tree stage the pass
+  reads the slow level-5 gate nets low, while a query in the same session
+  just after it reads them at up to 104.8 ps (trial r59e); why was not
+  found, so the global-route stage's pass is the one that sizes them, and
+  the clock-tree stage's repairs time the tree before that sizing. The
+  largest gate, ICGx5, leaves one level-5 net at 70.4 ps on the estimate
+  in r59.
+- The fanout limit of 32 stands for the pin wiring that the global-route
+  estimate leaves out; how much that wiring adds on a net of 32 loads was
+  not measured; run r60 tried 24 and was stopped in its trunk stage.
 - The leaf buffers for far registers go only where a register is more than
   20 um from its leaf buffer. r51's slowest leaf branch was 26 um long, so
   a leaf net whose route detours within 20 um is not caught, and no check
@@ -140,16 +150,14 @@ Layout and flow
   inputs have too little setup to clock the macros earlier.
 - The routed-database stage changes Vt only. With resizing and buffering
   on, its detailed routing left 504 violations after 64 passes (run r22),
-  so transitions are repaired after global routing. Its split of a net
-  whose pins still miss their transition (``eco_split``) mended run r57's
-  40 pins in trial r57s (worst 154.8 ps at SS), but it is off: after the
-  stage's detailed routing OpenDB wrote every net's wiring in another form,
-  and sign-off read that layout with 7 M2 wires missing from the GDS, DRC
-  errors and routing-rule errors that r57's layout did not have; the cause
-  was not found. So a transition that the global-route estimates pass and
-  the routed wires miss stays a miss: r57 has 40 such pins and r56 24.
-  With the split off, the stage's log still words such misses as "none of
-  them a transition to split".
+  so transitions are repaired after global routing, and a transition that
+  the global-route estimates pass and the routed wires miss stays a miss.
+  A split of such nets (scripts/unused/eco_split.tcl, the stage at commit
+  da52f87) mended run r57's 40 pins in trial r57s (worst 154.8 ps at SS),
+  but after the stage's detailed routing OpenDB wrote every net's wiring in
+  another form, and sign-off read that layout with 7 M2 wires missing from
+  the GDS, DRC errors and routing-rule errors that r57's layout did not
+  have; the cause was not found, and the flow no longer holds the split.
 
 Runs and checks
 ---------------
