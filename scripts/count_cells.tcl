@@ -226,6 +226,7 @@ set rows {
   place       "Repair buffers of timing-driven placement"
   rebuffer    "Repair, rebuffering"
   split       "Repair, split loads"
+  fanout      "Repair, fanout"
   wire        "Repair, long wires"
   load_slew   "Repair, load slew"
   clone       "Repair, cloned gates"
@@ -260,7 +261,7 @@ proc added_row {name units} {
   if {[regexp {_port_repeater_\d+$} $name]} {
     return clock_port
   }
-  if {[regexp {^(place|rebuffer|split|wire|load_slew|clone|max_length)\d+$} $name -> prefix]} {
+  if {[regexp {^(place|rebuffer|split|fanout|wire|load_slew|clone|max_length)\d+$} $name -> prefix]} {
     if {$units eq "scan_enable" || $units eq "scan_link"} {
       return $units
     }

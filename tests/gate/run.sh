@@ -44,7 +44,8 @@ else
   # Stub the cells that have no logic
   grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*' "$target" | sort -u | sed 's/^\s*//; s/.*/module & ();\nendmodule/' \
     > "$build/physical_cells.v"
-  models=("$build/cells.v" "$build/physical_cells.v" tests/xprop/ICGx1_ASAP7_75t_L.v tests/scan/ICGx3_ASAP7_75t_L.v)
+  models=("$build/cells.v" "$build/physical_cells.v" tests/xprop/ICGx1_ASAP7_75t_L.v tests/scan/ICGx3_ASAP7_75t_L.v
+    tests/scan/ICGx4_ICGx5_ASAP7_75t_L.v)
 fi
 
 # Compile with the project's macro models

@@ -47,7 +47,8 @@ echo "scan: $(grep -c '^module' "$SCAN_BUILD/cells.v") cell models"
 echo "scan: compiling with Icarus ($((SECONDS - start)) s)"
 if ! iverilog -g2012 -o "$SCAN_BUILD/sim" -s wfq_scan_tb \
     tests/scan/wfq_scan_tb.sv "$SCAN_BUILD/cells.v" "$SCAN_BUILD/physical_cells.v" \
-    tests/xprop/ICGx1_ASAP7_75t_L.v tests/scan/ICGx3_ASAP7_75t_L.v tb/macros/*.v "$netlist" > "$SCAN_BUILD/compile.log" 2>&1; then
+    tests/xprop/ICGx1_ASAP7_75t_L.v tests/scan/ICGx3_ASAP7_75t_L.v tests/scan/ICGx4_ICGx5_ASAP7_75t_L.v \
+    tb/macros/*.v "$netlist" > "$SCAN_BUILD/compile.log" 2>&1; then
   head -20 "$SCAN_BUILD/compile.log"
   fail "compile error, see $SCAN_BUILD/compile.log"
 fi
