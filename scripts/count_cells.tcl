@@ -261,7 +261,7 @@ proc added_row {name units} {
   if {[regexp {_port_repeater_\d+$} $name]} {
     return clock_port
   }
-  if {[regexp {^(place|rebuffer|split|fanout|wire|load_slew|clone|max_length)\d+$} $name -> prefix]} {
+  if {[regexp {^(place|rebuffer|split|fanout|wire|load_slew|clone|max_length)\d*$} $name -> prefix]} {
     if {$units eq "scan_enable" || $units eq "scan_link"} {
       return $units
     }
