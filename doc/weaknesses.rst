@@ -132,6 +132,16 @@ Layout and flow
 - The fanout limit of 32 stands for the pin wiring that the global-route
   estimate leaves out; how much that wiring adds on a net of 32 loads was
   not measured; run r60 tried 24 and was stopped in its trunk stage.
+- Run r59's leaf net ``clknet_3_2__leaf__45125_`` has its BUFx12 at the
+  core's top edge, 42 um from four of its five registers, in the clock-tree
+  database already (r58's too), and the far-register split left it so; why
+  was not traced. Its routed wires read 80.3 ps at TT at those four clock
+  pins, over sign-off's 60 ps, where r56's wires of the same net passed.
+- The trunk stage's rounds of run r59 left 2 stray trunks,
+  ``clknet_1_0_0_clk_regs``, whose pin stands 0.121 um from its buffer's
+  own output pin, and ``clknet_4_0__leaf_clk_regs``, whose stray shape
+  stands 3.4 um from its pin with no other trunk pin near; both strayed in
+  r60's rounds too. Why they stray was not traced.
 - The leaf buffers for far registers go only where a register is more than
   20 um from its leaf buffer. r51's slowest leaf branch was 26 um long, so
   a leaf net whose route detours within 20 um is not caught, and no check
@@ -171,14 +181,15 @@ Runs and checks
 - The flow of the current commit is not release 1.3's (commit e73a77b):
   placement rebuilds the ``scan_en`` tree after global placement (commit
   bc0399f), the trunk stage makes the trunks' route alone without the
-  trunk rule (commit be5554b), and the clock tree and the trunk stage
-  change as told above (commits d3775cc to 0b87270). Run r51, of an
-  earlier flow, reached GDS with 28 clock-layer violations on 13 trunk
-  nets. Run r56, the current flow, reached GDS and sign-off with 0, but
-  was built from run r54's placement and clock tree (their stages' inputs
-  equal the current commit's) and from a checkout moved to later commits
-  during its detailed routing; no run of the current commit started from
-  an empty build folder. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
+  trunk rule (commit be5554b), and the clock tree, the global-route
+  stage and the trunk stage change as told above (commits d3775cc to
+  a4e1a5c). Run r51, of an earlier flow, reached GDS with 28 clock-layer
+  violations on 13 trunk nets, and run r56 (flow of commit 0b87270) with
+  0. Run r59, the current flow, reached GDS with 4 on 2 trunk nets. It
+  was built from run r58's placement (its stage's inputs equal the current
+  commit's), with its clock tree made at commit 5be0e54 and a checkout
+  moved to later commits between stages, so no run of the current commit
+  started from an empty build folder and ran through. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
   flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
   a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
 - Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs

@@ -31,25 +31,27 @@ fabric reset has asserted by then. The top-level bench's fabric reset test
 fails on release 1.3's RTL and passes on the repaired one, and `signoff run
 signoff/wfq.toml --only lock,design,bench,coverage,mutants` passes on the
 current commit. The repaired RTL has no signed-off layout.
-Run r56 laid it out with the flow of commit 0b87270, whose flow,
-constraints and RTL equal the current commit's, to GDS: 0 routing
-violations, and the clock-layer check reads 0 violations on 238 trunk
-nets, the first layout of the repaired RTL to meet that bar. `signoff run
-signoff/wfq.toml` on it reads **SIGNOFF FAIL**, with 27 checks passed,
-setup +5.02 ps and hold +6.04 ps, clock transitions, DRC, LVS and the
-routing rules met, and two checks failed: data transitions at 24 pins over
-160 ps (262.8 ps at the D pin of a tag-table write data register, whose
-driver stands 51 um away, and up to 168.6 ps at scan enable pins), and the
-record, whose wire length and excepted endpoints moved from release 1.3's.
-The project's own checks pass scan and reset on it, and its targets check
-misses the size (56,230 placed cells) and the clock transition on the
-clock nets: 100.2 ps at SS against 90 ps at the inputs of the buffers that
-serve far registers (84 pins), while the register and macro clock pins
-read at most 57.5 ps (see [runs/runs.rst](runs/runs.rst), "r56 and r57", runs/r56 and the
-picture [doc/images/route_r56.png](doc/images/route_r56.png)). No
-`--record`, `--release`, `make signoff` as a whole or views were run on it. Run r51,
-of an earlier flow, had missed the clock-layer bar (28 violations on 13
-trunk nets) and the clock transition limit at 13 register clock pins.
+Its last finished layout is run r59, of the current commit's flow (commit
+a4e1a5c's, whose flow, constraints and RTL equal the current commit's), to
+GDS with 0 routing violations. `signoff run signoff/wfq.toml` on it reads
+**SIGNOFF FAIL**, with 27 checks passed: setup +6.05 ps and hold +3.54 ps,
+every data pin within the 160 ps transition limit at every corner, DRC,
+LVS, the routing rules and IR drop met. Two checks failed: the clock
+transition at TT, 80.3 ps against 60 ps at four register clock pins of one
+leaf net whose buffer stands 42 um from them, and the record, whose cell
+area, wire length and excepted endpoints moved from release 1.3's. The
+clock-layer check reads 4 violations on 2 of the 238 trunk nets, which the
+trunk stage's rounds did not bring back. The project's own checks pass
+scan and reset on it (commit 2a780b8 adds the clock gate models they need)
+and count its 56,819 placed cells, and its targets check passes the clock
+transitions at SS (88.8 ps on the clock nets, 84.4 ps at the register
+pins) and misses the size. No `--record`, `--release`, `make
+signoff` as a whole or views were run on it (see
+[runs/runs.rst](runs/runs.rst), "r58 to r60", runs/r59 and the picture
+[doc/images/route_r59.png](doc/images/route_r59.png)). Run r56, of the
+flow of commit 0b87270, had met the clock-layer bar (0 violations) and
+missed the data transition limit at 24 pins and the own clock transition
+target at 84 clock-net pins (100.2 ps at SS); run r59's flow mends both.
 
 The flow of the current commit differs from release 1.3's in the clock
 tree, the global-route stage, the trunk stage, the routed-database stage
@@ -59,15 +61,21 @@ nets' trunk pins and 0.15 um from the M5 straps (commits d3775cc and
 9b3fa0b); these mend run r51's slow clock pins. The global-route stage
 repairs setup and hold again after its last legalization and reroute
 (commit f8eccb3: -9.1 ps at SS on r56's global routes, where r54 ended at
--52.0 ps). The trunk repair rounds also route again, beside a net that
-stays stray, the held trunks near its pins whose own pins keep the batch
-gap (commits 8cb4a2a to bb24652). The routed-database stage has a split of
-nets that still miss their transition, left off (commit 0b87270), and the
-stream counts stacked vias (commit 3ac5620). Commits bc0399f (the
+-52.0 ps), and then repairs transitions on its final routes until a repair
+finds nothing; from the clock tree on, the transition repairs keep every
+net within 32 loads; and the clock-tree and global-route stages size up
+the driver of every clock net over 70 ps at SS on the placement estimate
+(commits e4c9ea5 to df1cbbf). The trunk repair rounds also route again,
+beside a net that stays stray, the held trunks near its pins whose own
+pins keep the batch gap (commits 8cb4a2a to bb24652). The routed-database
+stage no longer holds the split of nets that still miss their transition;
+the split is kept in scripts/unused/eco_split.tcl, outside the flow and
+CI, and runs in the routed-database stage of commit da52f87 (commit
+a4e1a5c). The stream counts stacked vias (commit 3ac5620). Commits bc0399f (the
 `scan_en` tree rebuilt after global placement) and be5554b (the trunks'
 route alone made without the trunk rule) also change the flow against
 release 1.3. The runs are in [runs/runs.rst](runs/runs.rst), "r54 and
-r55" and "r56 and r57". The clock-layer check judges every clock net that
+r55", "r56 and r57" and "r58 to r60". The clock-layer check judges every clock net that
 feeds a buffer, inverter or clock gate (commit 55c1e9c); on release 1.3's
 layout, rebuilt as run r47, it reads 0 violations on all 229 trunk nets.
 
@@ -146,18 +154,16 @@ Two items stay open, both listed in [signoff/pending](signoff/pending):
   the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut
   weight write completes in whole or not at all, therefore holds on the
   repaired RTL and not on release 1.3's layout. The current flow's layout
-  of the repaired RTL, run r56, meets timing, the clock transitions, DRC,
-  LVS and the clock-layer bar (0 violations), and misses the data
-  transition limit of 160 ps at 24 pins: the D pin of one tag-table write
-  data register, 51 um from its driver, at 262.8 ps, and scan enable pins
-  at up to 168.6 ps, which the global-route estimates pass; and the own
-  clock transition target of 90 ps at SS at 84 inputs of the far-register
-  leaf buffers (worst 100.2 ps). The
-  routed-database stage's net split mended such pins on run r57's layout
-  (trial r57s), but the layout that it wrote failed DRC, LVS and the
-  routing rules in sign-off, so it is off. The runs and what was measured
-  are in [runs/runs.rst](runs/runs.rst), "r47 to r49", "r51 and r52",
-  "r54 and r55" and "r56 and r57".
+  of the repaired RTL, run r59, meets timing (setup +6.05 ps, hold
+  +3.54 ps), the data transition limit at every pin, DRC, LVS and the
+  routing rules, and misses two bars: the clock transition of 60 ps at TT
+  at four register clock pins of one leaf net (80.3 ps), whose buffer
+  stands 42 um from them, and the clock-layer bar, with 2 stray trunk nets
+  (4 violations) that the trunk stage's rounds did not bring back. Run
+  r56, of the flow before, met the clock-layer bar and missed the data
+  transitions. The runs and what was measured are in
+  [runs/runs.rst](runs/runs.rst), "r47 to r49", "r51 and r52", "r54 and
+  r55", "r56 and r57" and "r58 to r60".
 - The block places 54,574 standard cells (release 1.3), against about
   47,000, judged by the project's own check. It is a size target, not part
   of the completion criterion.
