@@ -132,11 +132,14 @@ Layout and flow
 - The fanout limit of 32 stands for the pin wiring that the global-route
   estimate leaves out; how much that wiring adds on a net of 32 loads was
   not measured; run r60 tried 24 and was stopped in its trunk stage.
-- Run r59's leaf net ``clknet_3_2__leaf__45125_`` has its BUFx12 at the
-  core's top edge, 42 um from four of its five registers, in the clock-tree
-  database already (r58's too), and the far-register split left it so; why
-  was not traced. Its routed wires read 80.3 ps at TT at those four clock
-  pins, over sign-off's 60 ps, where r56's wires of the same net passed.
+- The far-register split passes over a leaf net whose loads are all more
+  than 20 um from its buffer, and it runs before the tree's buffers are
+  legalized. The tree builder put the BUFx12 of ``clknet_3_2__leaf__45125_``
+  above the core's last row, 28 to 32 um from all five of its registers,
+  and the legalization then moved it next to one of them, 42 um from the
+  other four (trial r59e, runs r58 and r59). r59's routed wires read
+  80.3 ps at TT at those four clock pins, over sign-off's 60 ps, where
+  r56's wires of the same net passed.
 - The trunk stage's rounds of run r59 left 2 stray trunks,
   ``clknet_1_0_0_clk_regs``, whose pin stands 0.121 um from its buffer's
   own output pin, and ``clknet_4_0__leaf_clk_regs``, whose stray shape

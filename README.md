@@ -38,7 +38,9 @@ GDS with 0 routing violations. `signoff run signoff/wfq.toml` on it reads
 every data pin within the 160 ps transition limit at every corner, DRC,
 LVS, the routing rules and IR drop met. Two checks failed: the clock
 transition at TT, 80.3 ps against 60 ps at four register clock pins of one
-leaf net whose buffer stands 42 um from them, and the record, whose cell
+leaf net whose buffer stands 42 um from them (the far-register split passes
+over a net whose loads are all far from its buffer, as these five were
+before legalization moved it), and the record, whose cell
 area, wire length and excepted endpoints moved from release 1.3's. The
 clock-layer check reads 4 violations on 2 of the 238 trunk nets, which the
 trunk stage's rounds did not bring back. The project's own checks pass
