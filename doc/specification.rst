@@ -598,8 +598,10 @@ Registers more than 20 um from their leaf buffer get a buffer of their own,
 of their leaf buffer's size, fed from the same trunk net and placed at their
 centre, one for each group of such registers within 10 um of the farthest.
 A net whose registers all stand that far is passed over, and the split
-runs before the tree's buffers are legalized (run r59's one slow leaf net
-came so). A leaf net routes on M2 to M4, and a long branch there can detour: in run
+runs before the tree's buffers are legalized, so legalization can leave a
+leaf buffer far from all its registers: on run r59's layout the BUFx12 of
+``clknet_3_2__leaf__45125_`` stands about 50 um from four of its five
+registers, whose clock pins read 80.3 ps at TT. A leaf net routes on M2 to M4, and a long branch there can detour: in run
 r51 six registers 26 um from their buffer hung on about 70 um of M3 and
 read 126.7 ps of clock transition at TT, where sign-off allows 60 ps. On
 r51's tree this adds 50 leaf buffers, and 50 on the current placement.

@@ -134,12 +134,16 @@ Layout and flow
   not measured; run r60 tried 24 and was stopped in its trunk stage.
 - The far-register split passes over a leaf net whose loads are all more
   than 20 um from its buffer, and it runs before the tree's buffers are
-  legalized. The tree builder put the BUFx12 of ``clknet_3_2__leaf__45125_``
-  above the core's last row, 28 to 32 um from all five of its registers,
-  and the legalization then moved it next to one of them, 42 um from the
-  other four (trial r59e, runs r58 and r59). r59's routed wires read
-  80.3 ps at TT at those four clock pins, over sign-off's 60 ps, where
-  r56's wires of the same net passed.
+  legalized. On the current commit's layout (run r59) the tree builder had
+  put the BUFx12 of ``clknet_3_2__leaf__45125_`` above the core's last
+  row, 28 to 32 um from all five of its registers, and legalization moved
+  it beside one of them, about 50 um (pin to pin, along x plus y) from the
+  other four, whose clock pins read 80.3 ps at TT against sign-off's 60 ps.
+  Trial r62 ran the clock tree with a split that keeps such a net's buffer
+  for its largest group, moved among them: that buffer then stood 1.6 to
+  1.9 um from the four, and no register stood more than 22.2 um from its
+  leaf buffer after legalization; r62 was not routed to the end, so its
+  clock transitions and trunk strays are not known.
 - The trunk stage's rounds of run r59 left 2 stray trunks,
   ``clknet_1_0_0_clk_regs``, whose pin stands 0.121 um from its buffer's
   own output pin, and ``clknet_4_0__leaf_clk_regs``, whose stray shape

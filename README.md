@@ -31,29 +31,38 @@ fabric reset has asserted by then. The top-level bench's fabric reset test
 fails on release 1.3's RTL and passes on the repaired one, and `signoff run
 signoff/wfq.toml --only lock,design,bench,coverage,mutants` passes on the
 current commit. The repaired RTL has no signed-off layout.
-Its last finished layout is run r59, of the current commit's flow (commit
-a4e1a5c's, whose flow, constraints and RTL equal the current commit's), to
-GDS with 0 routing violations. `signoff run signoff/wfq.toml` on it reads
-**SIGNOFF FAIL**, with 27 checks passed: setup +6.05 ps and hold +3.54 ps,
-every data pin within the 160 ps transition limit at every corner, DRC,
-LVS, the routing rules and IR drop met. Two checks failed: the clock
-transition at TT, 80.3 ps against 60 ps at four register clock pins of one
-leaf net whose buffer stands 42 um from them (the far-register split passes
-over a net whose loads are all far from its buffer, as these five were
-before legalization moved it), and the record, whose cell
-area, wire length and excepted endpoints moved from release 1.3's. The
-clock-layer check reads 4 violations on 2 of the 238 trunk nets, which the
-trunk stage's rounds did not bring back. The project's own checks pass
-scan and reset on it (commit 2a780b8 adds the clock gate models they need)
-and count its 56,819 placed cells, and its targets check passes the clock
-transitions at SS (88.8 ps on the clock nets, 84.4 ps at the register
-pins) and misses the size. No `--record`, `--release`, `make
-signoff` as a whole or views were run on it (see
-[runs/runs.rst](runs/runs.rst), "r58 to r60", runs/r59 and the picture
-[doc/images/route_r59.png](doc/images/route_r59.png)). Run r56, of the
-flow of commit 0b87270, had met the clock-layer bar (0 violations) and
-missed the data transition limit at 24 pins and the own clock transition
-target at 84 clock-net pins (100.2 ps at SS); run r59's flow mends both.
+The current commit's layout is run r59, to GDS with 0 routing violations
+(flow of commit a4e1a5c, whose flow, constraints and RTL equal the current
+commit's; run r61, a clean checkout of commit d4a550f, repeated it stage
+for stage through the trunk stage's first routing, and was stopped there).
+`signoff run signoff/wfq.toml` on it read **SIGNOFF FAIL** with 27 checks
+passed: setup +6.05 ps and hold +3.54 ps, every data pin within the 160 ps
+transition limit at every corner, DRC, LVS, the routing rules and IR drop.
+Every item that failed now stands in [signoff/pending](signoff/pending)
+with its figure; no sign-off run has read those rows on this layout. The
+misses:
+
+- Clock transition at TT: 80.3 ps against 60 ps at 4 of 10,002 register
+  clock pins, all on the leaf net `clknet_3_2__leaf__45125_`, whose BUFx12
+  stands about 50 um from those four registers. The far-register split
+  gives far registers a buffer of their own only on a net that keeps a near
+  register, and all five of this net's registers were far from where the
+  tree builder put the buffer.
+- Record: [runs/signoff.csv](runs/signoff.csv) holds release 1.3's
+  figures, and cell area (8,532.8 against 8,315.0 um2), wire length
+  (460,730 against 434,590 um) and excepted endpoints (2,690 against
+  2,686) lie outside its bounds. No `--record` run of the current commit's
+  layout has been made.
+- Of the project's own checks, two miss, and stand in signoff/pending too:
+  the clock-layer check reads 4 violations on 2 of the 238 trunk nets, and
+  the targets check misses the size with 56,819 placed cells (4,075 hold
+  cells). check-scan, check-reset, their failing cases and count-cells
+  pass; the other steps of `make signoff` were not run on this layout.
+
+The figures are run r59's ([runs/runs.rst](runs/runs.rst), "r58 to r60"
+and "r61 and r62", runs/r59 and the picture
+[doc/images/route_r59.png](doc/images/route_r59.png)). No `--release` run
+or views were made of it.
 
 The flow of the current commit differs from release 1.3's in the clock
 tree, the global-route stage, the trunk stage, the routed-database stage
@@ -145,9 +154,9 @@ estimates. The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## What is open
 
-Two items stay open, both listed in [signoff/pending](signoff/pending):
+Each open item has a row in [signoff/pending](signoff/pending):
 
-- The fabric reset repair of commit 82b02ab is not laid out or signed off.
+- The fabric reset repair of commit 82b02ab has no signed-off layout.
   Release 1.3's layout has the RTL before it, in which a fabric reset that
   falls between the address phase of a `WEIGHT` write and the edge that ends
   its first data cycle lets the core store bits 7 to 0 of whatever `hwdata`
@@ -155,20 +164,17 @@ Two items stay open, both listed in [signoff/pending](signoff/pending):
   25 ps after its address phase, while the master in reset drove 0xE7, left
   the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut
   weight write completes in whole or not at all, therefore holds on the
-  repaired RTL and not on release 1.3's layout. The current flow's layout
-  of the repaired RTL, run r59, meets timing (setup +6.05 ps, hold
-  +3.54 ps), the data transition limit at every pin, DRC, LVS and the
-  routing rules, and misses two bars: the clock transition of 60 ps at TT
-  at four register clock pins of one leaf net (80.3 ps), whose buffer
-  stands 42 um from them, and the clock-layer bar, with 2 stray trunk nets
-  (4 violations) that the trunk stage's rounds did not bring back. Run
-  r56, of the flow before, met the clock-layer bar and missed the data
-  transitions. The runs and what was measured are in
-  [runs/runs.rst](runs/runs.rst), "r47 to r49", "r51 and r52", "r54 and
-  r55", "r56 and r57" and "r58 to r60".
-- The block places 54,574 standard cells (release 1.3), against about
-  47,000, judged by the project's own check. It is a size target, not part
-  of the completion criterion.
+  repaired RTL and not on release 1.3's layout.
+- The current commit's layout (run r59) misses the clock transition of
+  60 ps at TT at four register clock pins of one leaf net (80.3 ps), and
+  the clock-layer bar, with 4 violations on 2 trunk nets that the trunk
+  stage's repair rounds did not bring back.
+- The record holds release 1.3's figures; the current commit's layout has
+  not been recorded.
+- The block places 56,819 standard cells on the current commit's layout
+  (run r59) and 54,574 on release 1.3's, against about 47,000, judged by
+  the project's own check. It is a size target, not part of the
+  completion criterion.
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
@@ -221,7 +227,7 @@ Other targets:
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone, writes `reports/trunk_lengths.txt` and routes again, in rounds of their own, the trunks that stray below M5, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/views` (LEF, Liberty and SPEF for SS and FF, netlists, SDC of each mode, GDS) |
-| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own |
+| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own; the sign-off step passes on SIGNOFF PASS, or on SIGNOFF OPEN, where every failed item has a row in `signoff/pending`; an own check that misses fails its step whether or not it has a row, so on the current commit's layout the clock-layer and targets steps fail |
 | `make check-floorplan`, `test-check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains, and its failing cases |
 | `make check-scan`, `test-check-scan` | scan shift simulation of the final netlist through every chain, and a broken chain |
 | `make check-reset`, `test-check-reset` | core reset of the final netlist in Icarus from random words in all 12 macros, with a full heap before the reset, and a run whose heap macros keep their contents |
