@@ -142,8 +142,10 @@ Layout and flow
   Trial r62 ran the clock tree with a split that keeps such a net's buffer
   for its largest group, moved among them: that buffer then stood 1.6 to
   1.9 um from the four, and no register stood more than 22.2 um from its
-  leaf buffer after legalization; r62 was not routed to the end, so its
-  clock transitions and trunk strays are not known.
+  leaf buffer after legalization. r62 ended its global-route stage at
+  +0.5 ps of setup and -1.8 ps of hold, and its first trunk routing left 35
+  stray trunks (r59: 51); it was stopped there, so its routed clock
+  transitions are not known.
 - The trunk stage's rounds of run r59 left 2 stray trunks,
   ``clknet_1_0_0_clk_regs``, whose pin stands 0.121 um from its buffer's
   own output pin, and ``clknet_4_0__leaf_clk_regs``, whose stray shape
