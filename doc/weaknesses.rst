@@ -105,7 +105,7 @@ Layout and flow
   net pass between them on M4 (traced on r55's database); an obstruction
   can't close that gap, and a fill of special-net rectangles broke the
   wide-metal spacing (trial r56f). The note on the hole clearance in
-  ``flow/wfq/clock.tcl`` still says that 0.1 um lets no wire pass on M4,
+  ``flow/wfq/trunks.tcl`` still says that 0.1 um lets no wire pass on M4,
   which holds for one hole only. The rounds stop after round 12 whatever
   is left.
 - The spacing moves trunk cells after the clock-tree stage's last repair

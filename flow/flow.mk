@@ -83,7 +83,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 # Detailed routing of the clock trunks, alone
 $(FLOW_BUILD)/trunks.stamp: $(FLOW_BUILD)/grt.odb flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/grt.odb flow/lib/drt_trunks.tcl flow/lib/drt_trunks_round.tcl flow/lib/trunks.tcl \
-	  flow/lib/trunk_rounds.sh flow/lib/clocks.tcl flow/wfq/longlife_grade.tcl $(FLOW_BACKEND)
+	  flow/lib/trunk_rounds.sh flow/lib/clocks.tcl flow/wfq/trunks.tcl flow/wfq/longlife_grade.tcl $(FLOW_BACKEND)
 
 # The first routing, then repair rounds, each in a session of its own
 $(FLOW_BUILD)/trunks.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/trunks.stamp

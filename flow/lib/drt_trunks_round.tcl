@@ -3,6 +3,7 @@
 source flow/wfq/setup.tcl
 source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
+source flow/wfq/trunks.tcl
 source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
 source flow/lib/trunks.tcl

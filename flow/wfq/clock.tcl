@@ -45,17 +45,6 @@ set cts_clock_slew_passes 6
 # double spacing there
 set cts_trunk_rule clock_trunk
 
-# Trunk routing: the trunks are routed first and alone, with M2 to M4 closed
-# except in a window around each trunk pin, which the via stack must climb
-# through. Routed with the other nets and their guides, the detailed router
-# joined close pins on M2 to M4 and climbed to M5 beside the pins, and 350
-# trunk wires and vias left the trunk layers in run r25. The window stays
-# within the clock-layer check's 0.384 um. Where any two trunk pins stand
-# closer than two windows, a 0.05 um wall halfway between them ends both
-# windows, and each window still keeps twice the wall's width past its pin.
-set cts_trunk_pin_window 0.36
-set cts_trunk_pin_wall 0.05
-
 # Trunk cell spacing: after the tree and after global routing, a clock cell
 # whose trunk pin stands within the spacing of another net's trunk pin on
 # another cell, or within the clearance of an M5 strap, moves along its row
@@ -67,48 +56,6 @@ set cts_trunk_pin_wall 0.05
 set cts_trunk_pin_spacing 0.5
 set cts_trunk_strap_clearance 0.15
 set cts_trunk_move_limit 8.0
-
-# Router passes of the first trunk routing. The repair rounds take what it
-# leaves. In run r51 it ran all 64 passes, 6,193 s, and left 6 violations.
-set cts_trunk_first_passes 24
-
-# Trunk repair rounds: after the first routing, the trunks that still leave
-# the trunk layers beyond the clock-layer rule's window of their own pins
-# are routed again in batches, with only their own pins' windows open, until
-# none is left or a round brings none of its batch back. Nets of one batch
-# have no pins within the batch gap of each other: two windows of 0.36 um
-# and the 0.05 um wall, so that two batch nets' windows stand apart by at
-# least the wall that the first routing puts between close pins, and no via
-# stack can step from one window into the other below M5. In run r43's first
-# routing, 57 of the 98 stray shapes stood in the window of a pin 0.054 to
-# 0.641 um from a pin of their own net; the other 41 in windows 0.79 to
-# 3.5 um away, which a net crosses along its guides, and which a later round
-# takes again if a batch net strays there. On r43's 30 stray nets the gap
-# needs four repair rounds, against five at the 1.0 um of release 1.2.
-# The other trunks' shapes on M2 to M4 stand in holes of the obstructions
-# that reach this clearance past them. An obstruction is wide metal, so a
-# wire keeps 0.072 um from it on M4, with a 0.048 um end-of-line keep-out:
-# at 0.04 um the held trunks met 32,387 spacing, keep-out and short
-# violations in the trial on run r39's trunks. Along the layer's direction a
-# hole also reaches a minimum-area patch's length (drt_trunks_round.tcl). A
-# wire of another net needs 0.12 um beside a held M4 shape (0.024 um
-# spacing, 0.024 um width and 0.072 um), so 0.1 um lets none pass on M4. On
-# M2 and M3 one could pass (0.054 um), but only from its own pin's window,
-# since the M4 holes bar the way down from M5. A round closes the lower
-# layers only within the round reach of its batch's guides, in gcells: a
-# search-and-repair worker spans 7 gcells and takes a net only where the
-# net's guides or wires cross it, so one gcell more keeps every worker that
-# holds a batch net inside the closed area.
-set cts_trunk_batch_gap 0.77
-set cts_trunk_round_reach 8
-set cts_trunk_hole_clearance 0.1
-
-# Trunk detours: the trunk stage routes the trunks again alone with the
-# global router, and a trunk whose global route among the other nets is
-# longer than this ratio and length over its route alone takes the route
-# alone instead
-set cts_trunk_detour_ratio 1.2
-set cts_trunk_detour_length 10.0
 
 # Repair after the tree, and the kit's delay cells for hold. The resizer
 # takes its hold buffers from the least leaky Vt alone, so the delay cells
