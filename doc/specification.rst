@@ -806,16 +806,16 @@ wall), and opens only the windows of their own pins, which end short of
 each other's pins but not of the held trunks' pins. It closes M2 to M4
 only within 8 gcells of the batch's guides, one gcell more than a router
 worker spans, since the router's passes over the rest of the die then
-cost less. The other trunks keep their wires, and their shapes on M2 to M4
-stand in holes of the obstructions that reach 0.1 um past them. One hole
-is too narrow for another wire on M4, since an obstruction counts as wide
-metal and needs 0.072 um; but where two held shapes stand two M4 tracks
-apart, their holes join, and a batch net can pass between them at the
-minimum spacing. In run r55 a heap level-5 gate trunk left the trunk layers
-so, on an M4 jog of 0.33 um between the held stubs of the clock and gated
-clock pins of another gate, 0.65 um from its own pin. No obstruction can
-close that gap, and the only fill tried, special-net shapes in the holes,
-broke the wide-metal spacing to the held wires. Stray nets that the round before did not take go
+cost less. The other trunks keep their wires and stand as fixed metal for
+the round: each turns special, with its segments and vias copied into a
+special wire, and every via landing or segment below its layer's minimum
+area grown to that area's length at both ends, for the patch that the
+router may have added. The router checks no spacing between two fixed
+shapes, so the obstructions close M2 to M4 over the held trunks too, and
+a batch net finds no opening on M2 to M4 but the windows of its batch. A
+round therefore takes a net only where its wires of the routing before
+cross no window of a net already taken, nor their wires its own windows.
+Stray nets that the round before did not take go
 first. Beside a batch net that the round before took and could not bring
 back, the round also routes again the held trunks whose pins or wires pass
 within 0.77 um of its pins, so that their via stacks and wires can move,

@@ -104,7 +104,7 @@ puts "drt_trunks: [llength $rerouted] trunk nets take their route alone, over $c
 
 # Route the trunks
 set windows [pin_windows $trunk_nets $all_pins]
-set obstructions [close_layers $windows {}]
+set obstructions [close_layers $windows]
 puts "drt_trunks: [llength $trunk_nets] trunk nets, [llength $windows] pin windows,\
   [llength $obstructions] obstructions on [join [lmap layer $closed_layers {$layer getName}] {, }], [llength $hidden] nets hidden"
 set_routing_layers -signal [join $route_signal_layers -]

@@ -57,9 +57,14 @@ if {$round > 2} {
 }
 
 # Take a batch of the stray nets whose pins stand no closer than the batch
-# gap to the pins of a net already taken: first those that the round before
-# did not take, then the others, each in name order. In trial r54a a net
-# that stayed stray kept its neighbour 0.59 um away out of every batch.
+# gap to the pins of a net already taken, and whose wires of the routing
+# before cross no window of a net already taken, nor its wires their own
+# windows: first those that the round before did not take, then the others,
+# each in name order. In trial r54a a net that stayed stray kept its
+# neighbour 0.59 um away out of every batch. A batch net's windows are
+# open to every batch net, and in run r63's second round g_node[14] of the
+# heap's level-4 gates left the trunk layers in the window of another net of
+# its batch.
 set last_names [dict create]
 foreach name $names {
   dict set last_names $name 1
@@ -75,23 +80,15 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 set batch {}
 set taken {}
+set taken_wires {}
 foreach net [concat $fresh $again] {
   set pins [pin_bboxes $net]
-  set free 1
-  foreach pin $pins {
-    lassign $pin px0 py0 px1 py1
-    foreach other $taken {
-      lassign $other ox0 oy0 ox1 oy1
-      if {$ox0 - $batch_gap < $px1 && $ox1 + $batch_gap > $px0 && $oy0 - $batch_gap < $py1 && $oy1 + $batch_gap > $py0} {
-        set free 0
-        break
-      }
-    }
-    if {!$free} break
-  }
-  if {$free} {
+  set wires [wire_boxes $net]
+  if {![boxes_near $pins $taken $batch_gap] && ![boxes_near $wires $taken $margin]
+      && ![boxes_near $pins $taken_wires $margin]} {
     lappend batch $net
     lappend taken {*}$pins
+    lappend taken_wires {*}$wires
   }
 }
 set channel [open [file join $out trunks_$round.batch] w]
@@ -121,34 +118,12 @@ if {$round > 2} {
     set pins [pin_bboxes $net]
     foreach other $trunk_nets {
       if {[dict exists $chosen [$other getName]] || [dict exists $stray_names [$other getName]]} continue
-      set close 0
-      foreach other_box [concat [pin_bboxes $other] [wire_boxes $other]] {
-        lassign $other_box ox0 oy0 ox1 oy1
-        foreach pin $pins {
-          lassign $pin px0 py0 px1 py1
-          if {$ox0 - $batch_gap < $px1 && $ox1 + $batch_gap > $px0 && $oy0 - $batch_gap < $py1 && $oy1 + $batch_gap > $py0} {
-            set close 1
-            break
-          }
-        }
-        if {$close} break
-      }
+      set close [boxes_near [concat [pin_bboxes $other] [wire_boxes $other]] $pins $batch_gap]
       if {!$close} continue
       # Keep the batch gap between the pins of every net routed in the
       # round, companions too
       set other_pins [pin_bboxes $other]
-      set free 1
-      foreach pin $other_pins {
-        lassign $pin px0 py0 px1 py1
-        foreach taken_pin $taken {
-          lassign $taken_pin ox0 oy0 ox1 oy1
-          if {$ox0 - $batch_gap < $px1 && $ox1 + $batch_gap > $px0 && $oy0 - $batch_gap < $py1 && $oy1 + $batch_gap > $py0} {
-            set free 0
-            break
-          }
-        }
-        if {!$free} break
-      }
+      set free [expr {![boxes_near $other_pins $taken $batch_gap]}]
       if {$free} {
         lappend companions $other
         lappend taken {*}$other_pins
@@ -173,30 +148,22 @@ puts $channel [join [lmap net $companions {$net getName}] \n]
 close $channel
 lappend batch {*}$companions
 
-# Take the batch's wires off, keeping their guides. Keep the other trunks'
-# wires without guides, and leave holes round their shapes on the closed
-# layers, where they stand among the obstructions.
+# Take the batch's wires off, keeping their guides. Hold the other trunks as
+# fixed metal (hold_fixed): each turns special for the round, with its wire's
+# shapes copied into a special wire, which the router neither moves nor
+# checks against the obstructions, since both are fixed. The obstructions
+# therefore close M2 to M4 over the held shapes too, and leave no opening
+# beside them. A held trunk that stayed regular needed a hole in the
+# obstructions round its shapes, and a batch net could drop into it: in run
+# r63's second round 4 of the 22 batch nets left the trunk layers on M4 jogs
+# in holes, three of them round another net's held stubs.
 set in_batch [dict create]
 foreach net $batch {
   dict set in_batch [$net getName] 1
 }
 set hidden [hide_other_nets]
-
-# A hole reaches the clearance past a held shape, and along the layer's
-# preferred direction also the length of a minimum-area patch, since the
-# Tcl binding gives no patch shapes and the router patches short M4 stubs to
-# the 0.002 um2 minimum area (0.083 um at 0.024 um width)
-set reach [dict create]
-foreach layer $closed_layers {
-  set patch [expr {round([$layer getArea] / ([$layer getWidth] / double($dbu)) * $dbu)}]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    dict set reach [$layer getRoutingLevel] [list [expr {$hole_clearance + $patch}] $hole_clearance]
-  } else {
-    dict set reach [$layer getRoutingLevel] [list $hole_clearance [expr {$hole_clearance + $patch}]]
-  }
-}
 set held_guides [dict create]
-set holes [dict create]
+set held_wires {}
 foreach net $trunk_nets {
   if {[dict exists $in_batch [$net getName]]} {
     if {[llength [$net getGuides]] == 0} {
@@ -211,15 +178,11 @@ foreach net $trunk_nets {
       [$guide isCongested] [$guide isConnectedToTerm]
   }]
   $net clearGuides
-  foreach shape [closed_shapes $net] {
-    lassign $shape level x0 y0 x1 y1
-    lassign [dict get $reach $level] dx dy
-    dict lappend holes $level [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
-  }
+  lappend held_wires [hold_fixed $net]
 }
 
 # Open a window round each batch pin. A window ends short of the other
-# batch nets' pins only, since a held trunk keeps its wire in its holes.
+# batch nets' pins only, since a held trunk keeps its wire.
 # Clipped at held pins too, the window of g_node[8] of heap level 4, 0.102 um
 # from a pin of g_node[0], left its via stack no legal landing beside
 # g_node[0]'s held M4 wire, and the round ended on a short after 46 passes.
@@ -234,7 +197,7 @@ set windows [pin_windows $batch [lsort -integer -index 0 $batch_pins]]
 # it routes, and with the whole die closed each of its first two passes took
 # over 6 minutes in run r43's rounds.
 set areas [guide_areas $batch $round_reach]
-set obstructions [close_layers $windows $holes $areas]
+set obstructions [close_layers $windows $areas]
 set closed 0
 foreach area $areas {
   lassign $area x0 y0 x1 y1
@@ -247,10 +210,14 @@ puts [format "drt_trunks: round %d routes %d trunk nets again, %d pin windows, %
 set_routing_layers -signal [join $route_signal_layers -]
 detailed_route -output_drc [file join $reports drt_trunks_violations_$round.rpt] -verbose 1
 
-# Open the layers again, give the held trunks their guides back and show the
+# Open the layers again, give the held trunks their guides back, their
+# special wires off and their regular wires to the router, and show the
 # other nets
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+foreach swire $held_wires {
+  release_fixed $swire
 }
 foreach net $trunk_nets {
   if {![dict exists $held_guides [$net getName]]} continue

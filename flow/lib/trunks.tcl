@@ -189,6 +189,20 @@ proc stray_nets {nets} {
   return $strays
 }
 
+# Whether any of the boxes comes closer than the reach to any of the others
+proc boxes_near {boxes others reach} {
+  foreach box $boxes {
+    lassign $box px0 py0 px1 py1
+    foreach other $others {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 - $reach < $px1 && $ox1 + $reach > $px0 && $oy0 - $reach < $py1 && $oy1 + $reach > $py0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Open a window around each pin of the given nets. Where two trunk pins stand
 # closer than two windows, each window ends short of the middle between them,
 # so that the router can neither join them below the trunk layers nor climb
@@ -353,19 +367,13 @@ proc guide_areas {nets reach} {
 }
 
 # Close the lower layers inside the given areas, the whole die by default,
-# outside the windows and outside the holes that a layer's list in holes
-# gives
-proc close_layers {windows holes {areas {{}}}} {
+# outside the windows
+proc close_layers {windows {areas {{}}}} {
   global block closed_layers
   set obstructions {}
   foreach layer $closed_layers {
-    set openings $windows
-    set level [$layer getRoutingLevel]
-    if {[dict exists $holes $level]} {
-      lappend openings {*}[dict get $holes $level]
-    }
     foreach area $areas {
-      foreach blockage [blockages_outside $openings $area] {
+      foreach blockage [blockages_outside $windows $area] {
         lappend obstructions [odb::dbObstruction_create $block $layer {*}$blockage]
       }
     }
@@ -373,13 +381,87 @@ proc close_layers {windows holes {areas {{}}}} {
   return $obstructions
 }
 
+# Add a box to a special wire with its narrow side grown to an even number
+# of database units, since the router takes the narrow side of a special
+# wire's box as its width and the middle of it as its centre line. A box
+# smaller than its layer's minimum area reaches that area's length along the
+# layer's direction on both sides, to cover the patch that the router may
+# have put at either end (the Tcl binding reads no patches).
+proc add_special_box {swire layer x0 y0 x1 y1} {
+  global dbu
+  set min_area [expr {[$layer getArea] * $dbu * $dbu}]
+  if {[$layer getType] eq "ROUTING" && $min_area > 0 && double($x1 - $x0) * ($y1 - $y0) < $min_area} {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set grow [expr {int(ceil($min_area / ($y1 - $y0))) - ($x1 - $x0)}]
+      set x0 [expr {$x0 - $grow}]
+      set x1 [expr {$x1 + $grow}]
+    } else {
+      set grow [expr {int(ceil($min_area / ($x1 - $x0))) - ($y1 - $y0)}]
+      set y0 [expr {$y0 - $grow}]
+      set y1 [expr {$y1 + $grow}]
+    }
+  }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    if {($y1 - $y0) % 2} {
+      incr y1
+    }
+  } elseif {($x1 - $x0) % 2} {
+    incr x1
+  }
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+}
+
+# Hold a routed trunk as fixed metal for a repair round: the net turns
+# special, and a special wire copies its wire's segments and vias, and the
+# via landings as boxes too, for their patches. The router reads a special
+# net's special wires alone, as fixed shapes, and checks no spacing between
+# two fixed shapes, so the held trunk may stand under the obstructions. Its
+# regular wire stays as it is.
+proc hold_fixed {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach landing [$via getBoxes] {
+          set layer [$landing getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          add_special_box $swire $layer [expr {$x + [$landing xMin]}] [expr {$y + [$landing yMin]}] \
+            [expr {$x + [$landing xMax]}] [expr {$y + [$landing yMax]}]
+        }
+      } else {
+        add_special_box $swire [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  $net setSpecial
+  return $swire
+}
+
+# Give a held trunk back to the router
+proc release_fixed {swire} {
+  set net [$swire getNet]
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+}
+
 # Find the trunk nets, the layers below the grade's trunk layers that the
 # stage closes, and the settings in database units
 proc trunk_setup {} {
   global block tech dbu grade trunk_layers trunk_nets leaf_nets closed_layers closed_levels all_pins
-  global margin wall clear rule_window hole_clearance batch_gap round_reach
+  global margin wall clear rule_window batch_gap round_reach
   global route_signal_layers cts_clock_ports cts_trunk_pin_window cts_trunk_pin_wall
-  global cts_trunk_hole_clearance cts_trunk_batch_gap cts_trunk_round_reach
+  global cts_trunk_batch_gap cts_trunk_round_reach
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -404,7 +486,6 @@ proc trunk_setup {} {
   set wall [expr {round($cts_trunk_pin_wall * $dbu)}]
   set clear [expr {2 * $wall}]
   set rule_window [expr {8 * [[$tech findLayer M5] getPitch]}]
-  set hole_clearance [expr {round($cts_trunk_hole_clearance * $dbu)}]
   set batch_gap [expr {round($cts_trunk_batch_gap * $dbu)}]
   set round_reach $cts_trunk_round_reach
   set closed_levels [dict create]

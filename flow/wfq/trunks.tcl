@@ -28,23 +28,14 @@ set cts_trunk_first_passes 24
 # 3.5 um away, which a net crosses along its guides, and which a later round
 # takes again if a batch net strays there. On r43's 30 stray nets the gap
 # needs four repair rounds, against five at the 1.0 um of release 1.2.
-# The other trunks' shapes on M2 to M4 stand in holes of the obstructions
-# that reach this clearance past them. An obstruction is wide metal, so a
-# wire keeps 0.072 um from it on M4, with a 0.048 um end-of-line keep-out:
-# at 0.04 um the held trunks met 32,387 spacing, keep-out and short
-# violations in the trial on run r39's trunks. Along the layer's direction a
-# hole also reaches a minimum-area patch's length (drt_trunks_round.tcl). A
-# wire of another net needs 0.12 um beside a held M4 shape (0.024 um
-# spacing, 0.024 um width and 0.072 um), so 0.1 um lets none pass on M4. On
-# M2 and M3 one could pass (0.054 um), but only from its own pin's window,
-# since the M4 holes bar the way down from M5. A round closes the lower
-# layers only within the round reach of its batch's guides, in gcells: a
-# search-and-repair worker spans 7 gcells and takes a net only where the
-# net's guides or wires cross it, so one gcell more keeps every worker that
-# holds a batch net inside the closed area.
+# The other trunks stand as fixed metal, under obstructions that close M2
+# to M4 outside the batch's windows (drt_trunks_round.tcl). A round closes
+# the lower layers only within the round reach of its batch's guides, in
+# gcells: a search-and-repair worker spans 7 gcells and takes a net only
+# where the net's guides or wires cross it, so one gcell more keeps every
+# worker that holds a batch net inside the closed area.
 set cts_trunk_batch_gap 0.77
 set cts_trunk_round_reach 8
-set cts_trunk_hole_clearance 0.1
 
 # Trunk detours: the trunk stage routes the trunks again alone with the
 # global router, and a trunk whose global route among the other nets is
