@@ -207,6 +207,32 @@ set die [$block getDieArea]
 puts [format "drt_trunks: round %d routes %d trunk nets again, %d pin windows, %d obstructions in %d areas over %.0f%% of the die%s" \
   $round [llength $batch] [llength $windows] [llength $obstructions] [llength $areas] \
   [expr {100.0 * $closed / ([$die dx] * double([$die dy]))}] [join [linsert [lmap net $batch {$net getName}] 0 {}] {, }]]
+
+# Clear the pin access that the routing before wrote, every cell's and
+# every master's, so that the router works out the pins of the batch's cells
+# afresh. With the held trunks special and the old access kept, the router
+# crashed writing its access back at the end of the round (Signal 11 in
+# dbITerm::setAccessPoint, after routing with 0 violations), with or without
+# the special wires, the obstructions or the held pins connected; with the
+# access cleared it did not.
+set last_access -1
+set masters [dict create]
+foreach inst [$block getInsts] {
+  set access [$inst getPinAccessIdx]
+  if {$access >= 0 && $access < 65536} {
+    set last_access [expr {max($last_access, $access)}]
+  }
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  for {set index 0} {$index <= $last_access} {incr index} {
+    $master clearPinAccess $index
+  }
+}
 set_routing_layers -signal [join $route_signal_layers -]
 detailed_route -output_drc [file join $reports drt_trunks_violations_$round.rpt] -verbose 1
 
