@@ -242,8 +242,8 @@ detailed_route -output_drc [file join $reports drt_trunks_violations_$round.rpt]
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-foreach swire $held_wires {
-  release_fixed $swire
+foreach held $held_wires {
+  release_fixed $held
 }
 foreach net $trunk_nets {
   if {![dict exists $held_guides [$net getName]]} continue

@@ -416,8 +416,13 @@ proc add_special_box {swire layer x0 y0 x1 y1} {
 # via landings as boxes too, for their patches. The router reads a special
 # net's special wires alone, as fixed shapes, and checks no spacing between
 # two fixed shapes, so the held trunk may stand under the obstructions. Its
-# regular wire stays as it is.
+# regular wire is detached from it for the round and kept, since at its end
+# the router destroys the regular wire of every net that it did not route
+# unless the wire is fixed, and rewrites only the nets it routed.
 proc hold_fixed {net} {
+  if {[$net getWire] eq "NULL"} {
+    error "drt_trunks: held trunk [$net getName] has no wire"
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -444,15 +449,18 @@ proc hold_fixed {net} {
       }
     }
   }
+  set wire [$net getWire]
+  $wire detach
   $net setSpecial
-  return $swire
+  return [list $swire $wire $net]
 }
 
-# Give a held trunk back to the router
-proc release_fixed {swire} {
-  set net [$swire getNet]
+# Give a held trunk back to the router, with its regular wire
+proc release_fixed {held} {
+  lassign $held swire wire net
   odb::dbSWire_destroy $swire
   $net clearSpecial
+  $wire attach $net
 }
 
 # Find the trunk nets, the layers below the grade's trunk layers that the
