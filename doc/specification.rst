@@ -810,9 +810,12 @@ cost less. The other trunks keep their wires and stand as fixed metal for
 the round: each turns special, with its segments and vias copied into a
 special wire, and every via landing or segment below its layer's minimum
 area grown to that area's length at both ends, for the patch that the
-router may have added. The router checks no spacing between two fixed
+router may have added; its regular wire is set aside for the round and
+given back after it. The router checks no spacing between two fixed
 shapes, so the obstructions close M2 to M4 over the held trunks too, and
-a batch net finds no opening on M2 to M4 but the windows of its batch. A
+a batch net finds no opening on M2 to M4 but the windows of its batch.
+The round clears the cells' pin access of the routing before, which the
+router otherwise fails to write back with the held trunks special. A
 round therefore takes a net only where its wires of the routing before
 cross no window of a net already taken, nor their wires its own windows.
 Stray nets that the round before did not take go

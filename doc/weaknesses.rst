@@ -44,26 +44,23 @@ Layout and flow
   passes.
 - The trunk stage's repair rounds route again only the trunks that stray
   below M5 beyond the rule's window, in batches whose pins stand 0.77 um
-  apart, until none strays or a round brings none of its batch back. A
-  batch net can still stray in the window of another batch net farther
-  away (``g_node[2]`` of heap level 4 in trial r44c), and a later round
-  then takes it again. If a round brings none of its batch back, the stage
-  logs the nets left and the flow goes on, and the clock-layer check fails.
-  Each round is a session of its own, since a second ``detailed_route`` in
-  one session kept the first one's obstructions. A round takes about 6 to
-  8 minutes on 8 threads, of which about 5 are the router's first two
-  passes over the whole die, which no option of ``detailed_route`` confines to
-  the batch. The holes round the held trunks rest on the kit's spacing and
-  minimum-area rules as this router applies them to obstructions; a held
-  trunk's wire that the holes miss shows as a routing violation of the
-  round. The detailed router has no per-net layer limit, so the flow holds
-  the trunks to M5 to M7 only through obstructions in routing stages of
-  their own.
+  apart and whose wires of the routing before cross no window of another
+  batch net, until none strays or a round brings none of its batch back.
+  A batch net can still leave its old path and stray in the window of
+  another batch net, and a later round then takes it again. If a round
+  brings none of its batch back, the stage logs the nets left and the flow
+  goes on, and the clock-layer check fails. Each round is a session of its
+  own, since a second ``detailed_route`` in one session kept the first
+  one's obstructions. The detailed router has no per-net layer limit, so
+  the flow holds the trunks to M5 to M7 only through obstructions in
+  routing stages of their own.
 - The trunk stage hides every other signal net by making it a special net
-  for that session, and the detailed routing of the other nets then keeps the
-  trunk wires only because the trunks have no guides there. Both rest on how
-  this OpenROAD version's detailed router treats special nets and nets with
-  wires, and a newer router may route the trunks again.
+  for that session, a repair round holds the other trunks as special nets
+  with their regular wires set aside, and the detailed routing of the other
+  nets then keeps the trunk wires only because the trunks have no guides
+  there. All three rest on how this OpenROAD version's detailed router
+  treats special nets and nets with wires, and a newer router may route the
+  trunks again.
 - Hold is met by 5.62 ps at FF in release 1.3, as in release 1.2. Flat
   timing at a top can read hold a few ps worse than the block alone, and
   the margin does not cover it. The routed-database stage reads the pins of all its paths
@@ -92,22 +89,17 @@ Layout and flow
   on run r49's five level-5 heap trunks. Why five trunks of one rule give a
   usage of 1,000 on one M6 edge was not found; the guides of a trunk that
   takes its route alone no longer reserve the rule's spacing.
-- The trunk stage's first routing of run r51's layout did not converge
-  (all 64 passes, 6 violations left), and its repair rounds stopped at 14
-  stray trunks. With the trunk cells spaced 0.5 um from other nets' trunk
-  pins and 0.15 um from the M5 straps, the first routing converges in 6
-  passes, but it still leaves 39 to 49 stray trunks, against 30 in release
-  1.3, so the rounds carry most of the work: in run r56 seven rounds of 9
-  to 16 minutes took 39 to 0, and the stage took 118 minutes. On r54's
-  global routes the same rounds stopped at 3 stray trunks (run r57). The
-  rounds hold the other trunks in holes of the obstructions, and where two
-  held M4 shapes stand two tracks apart their holes join and let a batch
-  net pass between them on M4 (traced on r55's database); an obstruction
-  can't close that gap, and a fill of special-net rectangles broke the
-  wide-metal spacing (trial r56f). The note on the hole clearance in
-  ``flow/wfq/trunks.tcl`` still says that 0.1 um lets no wire pass on M4,
-  which holds for one hole only. The rounds stop after round 12 whatever
-  is left.
+- The trunk stage's first routing leaves 35 stray trunks on run r64's
+  global routes, each with M4 jogs in the pin window of another trunk net,
+  since the windows are openings that every net may use. The repair rounds
+  carry that work: in r64 eight rounds of 21 to 116 s took 35 to 0. A
+  round holds the other trunks as special nets with copies of their wires;
+  the copies read no minimum-area patch, so a held landing or stub below
+  minimum area is grown at both ends instead, which may keep a batch net
+  farther from it than needed. The round clears the pin access of every
+  cell before it routes, since the router crashed writing it back with the
+  held trunks special; why it crashes there was not found. The rounds stop
+  after round 12 whatever is left.
 - The spacing moves trunk cells after the clock-tree stage's last repair
   and after the global-route stage's first repairs. The global-route stage
   repairs setup and hold once more after its legalization, spacing and
