@@ -124,25 +124,19 @@ Layout and flow
 - The fanout limit of 32 stands for the pin wiring that the global-route
   estimate leaves out; how much that wiring adds on a net of 32 loads was
   not measured; run r60 tried 24 and was stopped in its trunk stage.
-- The far-register split passes over a leaf net whose loads are all more
-  than 20 um from its buffer, and it runs before the tree's buffers are
-  legalized. On the current commit's layout (run r59) the tree builder had
-  put the BUFx12 of ``clknet_3_2__leaf__45125_`` above the core's last
-  row, 28 to 32 um from all five of its registers, and legalization moved
-  it beside one of them, about 50 um (pin to pin, along x plus y) from the
-  other four, whose clock pins read 80.3 ps at TT against sign-off's 60 ps.
-  Trial r62 ran the clock tree with a split that keeps such a net's buffer
-  for its largest group, moved among them: that buffer then stood 1.6 to
-  1.9 um from the four, and no register stood more than 22.2 um from its
-  leaf buffer after legalization. r62 ended its global-route stage at
-  +0.5 ps of setup and -1.8 ps of hold, and its first trunk routing left 35
-  stray trunks (r59: 51); it was stopped there, so its routed clock
-  transitions are not known.
-- The trunk stage's rounds of run r59 left 2 stray trunks,
-  ``clknet_1_0_0_clk_regs``, whose pin stands 0.121 um from its buffer's
-  own output pin, and ``clknet_4_0__leaf_clk_regs``, whose stray shape
-  stands 3.4 um from its pin with no other trunk pin near; both strayed in
-  r60's rounds too. Why they stray was not traced.
+- The far-register split runs where the tree builder put the leaf
+  buffers, and again after the clock-tree stage's last legalization and
+  trunk spacing (up to three times). The global-route stage's trunk
+  spacing moves trunk cells, leaf buffers among them, by up to 8 um, and
+  nothing checks the reach after it. In run r64, whose flow checked the
+  reach only once, legalization took one register from 19.9 to 22.1 um
+  from its leaf buffer, and its clock pin read 82.1 ps at TT against
+  60 ps and 89.0 ps at SS against 90. No layout of the second check has
+  been routed.
+- The routed-database stage repairs hold only by Vt swaps to RVT. In run
+  r64 one path to a tag-table macro's write-data input, already all RVT,
+  kept -3.55 ps of hold at FF, and the global-route stage's first hold
+  repair had stopped with RSZ-0064, which was not traced.
 - The leaf buffers for far registers go only where a register is more than
   20 um from its leaf buffer. r51's slowest leaf branch was 26 um long, so
   a leaf net whose route detours within 20 um is not caught, and no check
@@ -184,13 +178,14 @@ Runs and checks
   bc0399f), the trunk stage makes the trunks' route alone without the
   trunk rule (commit be5554b), and the clock tree, the global-route
   stage and the trunk stage change as told above (commits d3775cc to
-  a4e1a5c). Run r51, of an earlier flow, reached GDS with 28 clock-layer
-  violations on 13 trunk nets, and run r56 (flow of commit 0b87270) with
-  0. Run r59, the current flow, reached GDS with 4 on 2 trunk nets. It
-  was built from run r58's placement (its stage's inputs equal the current
-  commit's), with its clock tree made at commit 5be0e54 and a checkout
-  moved to later commits between stages, so no run of the current commit
-  started from an empty build folder and ran through. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
+  d6edff4). Run r51, of an earlier flow, reached GDS with 28 clock-layer
+  violations on 13 trunk nets, run r56 (flow of commit 0b87270) with 0,
+  run r59 (flow of commit a4e1a5c) with 4 on 2 trunk nets, and run r64
+  (flow of commit e89c4a1) with 0. r64 started from an empty build
+  folder, but its checkout moved along main between stages, and its trunk
+  rounds ran by hand before make took their result for the stage (see
+  *Runs*, "r64"). No layout of the current commit's clock-tree stage has
+  been routed. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
   flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
   a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
 - Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs

@@ -30,55 +30,62 @@ request two `hclk` edges after a core access starts, and drops it if the
 fabric reset has asserted by then. The top-level bench's fabric reset test
 fails on release 1.3's RTL and passes on the repaired one, and `signoff run
 signoff/wfq.toml --only lock,design,bench,coverage,mutants` passes on the
-current commit. The repaired RTL has no signed-off layout.
-The current commit's layout is run r59, to GDS with 0 routing violations
-(flow of commit a4e1a5c, whose flow, constraints and RTL equal the current
-commit's; run r61, a clean checkout of commit d4a550f, repeated it stage
-for stage through the trunk stage's first routing, and was stopped there).
-`signoff run signoff/wfq.toml` on it read **SIGNOFF FAIL** with 27 checks
-passed: setup +6.05 ps and hold +3.54 ps, every data pin within the 160 ps
-transition limit at every corner, DRC, LVS, the routing rules and IR drop.
-Every item that failed now stands in [signoff/pending](signoff/pending)
-with its figure; no sign-off run has read those rows on this layout. The
-misses:
+current commit. **The repaired RTL has no signed-off layout.**
 
-- Clock transition at TT: 80.3 ps against 60 ps at 4 of 10,002 register
-  clock pins, all on the leaf net `clknet_3_2__leaf__45125_`, whose BUFx12
-  stands about 50 um from those four registers. The far-register split
-  gives far registers a buffer of their own only on a net that keeps a near
-  register, and all five of this net's registers were far from where the
-  tree builder put the buffer.
-- Record: [runs/signoff.csv](runs/signoff.csv) holds release 1.3's
-  figures, and cell area (8,532.8 against 8,315.0 um2), wire length
-  (460,730 against 434,590 um) and excepted endpoints (2,690 against
-  2,686) lie outside its bounds. No `--record` run of the current commit's
-  layout has been made.
-- Of the project's own checks, two miss, and stand in signoff/pending too:
-  the clock-layer check reads 4 violations on 2 of the 238 trunk nets, and
-  the targets check misses the size with 56,819 placed cells (4,075 hold
-  cells). check-scan, check-reset, their failing cases and count-cells
-  pass; the other steps of `make signoff` were not run on this layout.
+The last finished layout is run r64, the flow of commit e89c4a1 with the
+repaired RTL, built from an empty build folder to GDS with 0 routing
+violations and signed off with `SIGNOFF_ARGS=--record make signoff`. The
+current commit's flow differs from it in the clock-tree stage alone
+(commit d6edff4, below), and no layout of that flow has been routed.
+`signoff run signoff/wfq.toml` on r64 read **SIGNOFF FAIL** with 26
+groups passed: setup +6.52 ps, every data pin within its transition limit,
+DRC, LVS, the routing rules, IR drop and the gate-level bench runs, the
+fabric reset test among them. Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). The misses, each with a row in
+[signoff/pending](signoff/pending):
 
-The figures are run r59's ([runs/runs.rst](runs/runs.rst), "r58 to r60"
-and "r61 and r62", runs/r59 and the picture
-[doc/images/route_r59.png](doc/images/route_r59.png)). No `--release` run
-or views were made of it.
+- Hold at FF: -3.55 ps on one of 20,825 endpoints in each mode, a tag-table
+  write-data register to its macro's `wd_in[57]`. The path already holds
+  hold cells in RVT, the slowest Vt, so the routed-database stage's Vt
+  swaps cannot slow it, and that stage adds no hold cells.
+- Clock transition at TT: 82.1 ps against 60 ps at one of 10,002 register
+  clock pins (89.0 ps at SS against 90). Legalization moved its leaf
+  buffer 2.1 um after the far-register split had found the register
+  19.9 um from it, 0.1 um within the 20 um reach. Commit d6edff4 checks
+  the reach again after the clock-tree stage's last legalization.
+- Of the project's own checks, the targets check misses the size with
+  57,515 placed cells. The clock-layer check reads 0 violations on 238
+  trunk nets, and check-scan, check-reset, count-cells, check-floorplan,
+  the four-state check and every set of failing cases pass.
+
+The figures are run r64's ([runs/runs.rst](runs/runs.rst), "r64",
+runs/r64 and the picture
+[doc/images/route_r64.png](doc/images/route_r64.png)). No `--release` run
+or views were made of it. The layout before it, run r59 (flow of commit
+a4e1a5c), missed the clock transition at TT at four pins of one leaf net
+(80.3 ps) and the clock-layer bar (4 violations on 2 trunk nets).
 
 The flow of the current commit differs from release 1.3's in the clock
 tree, the global-route stage, the trunk stage, the routed-database stage
 and the stream. Registers more than 20 um from their leaf buffer get one
-of their own, and every clock cell keeps its trunk pins 0.5 um from other
-nets' trunk pins and 0.15 um from the M5 straps (commits d3775cc and
-9b3fa0b); these mend run r51's slow clock pins. The global-route stage
-repairs setup and hold again after its last legalization and reroute
-(commit f8eccb3: -9.1 ps at SS on r56's global routes, where r54 ended at
--52.0 ps), and then repairs transitions on its final routes until a repair
-finds nothing; from the clock tree on, the transition repairs keep every
-net within 32 loads; and the clock-tree and global-route stages size up
-the driver of every clock net over 70 ps at SS on the placement estimate
-(commits e4c9ea5 to df1cbbf). The trunk repair rounds also route again,
-beside a net that stays stray, the held trunks near its pins whose own
-pins keep the batch gap (commits 8cb4a2a to bb24652). The routed-database
+of their own, checked again after the stage's last legalization; where
+every register of a leaf net is far, the largest group keeps the net's
+buffer, moved among them (commits d3775cc, 8c3295e and d6edff4). Every
+clock cell keeps its trunk pins 0.5 um from other nets' trunk pins and
+0.15 um from the M5 straps (commit 9b3fa0b); these mend run r51's slow
+clock pins. The global-route stage repairs setup and hold again after its
+last legalization and reroute (commit f8eccb3: -9.1 ps at SS on r56's
+global routes, where r54 ended at -52.0 ps), and then repairs transitions
+on its final routes until a repair finds nothing; from the clock tree on,
+the transition repairs keep every net within 32 loads; and the clock-tree
+and global-route stages size up the driver of every clock net over 70 ps
+at SS on the placement estimate (commits e4c9ea5 to df1cbbf). The trunk
+repair rounds route again, beside a net that stays stray, the held trunks
+near its pins whose own pins keep the batch gap (commits 8cb4a2a to
+bb24652), and hold every other trunk as fixed metal, with no opening in
+the obstructions beside it, taking into one batch no two nets whose wires
+cross each other's windows (commits 7cabe9b to e89c4a1): in r64 they took
+35 stray trunks to 0 in eight rounds of 21 to 116 s. The routed-database
 stage no longer holds the split of nets that still miss their transition;
 the split is kept in scripts/unused/eco_split.tcl, outside the flow and
 CI, and runs in the routed-database stage of commit da52f87 (commit
@@ -86,7 +93,7 @@ a4e1a5c). The stream counts stacked vias (commit 3ac5620). Commits bc0399f (the
 `scan_en` tree rebuilt after global placement) and be5554b (the trunks'
 route alone made without the trunk rule) also change the flow against
 release 1.3. The runs are in [runs/runs.rst](runs/runs.rst), "r54 and
-r55", "r56 and r57" and "r58 to r60". The clock-layer check judges every clock net that
+r55", "r56 and r57", "r58 to r60" and "r64". The clock-layer check judges every clock net that
 feeds a buffer, inverter or clock gate (commit 55c1e9c); on release 1.3's
 layout, rebuilt as run r47, it reads 0 violations on all 229 trunk nets.
 
@@ -165,16 +172,15 @@ Each open item has a row in [signoff/pending](signoff/pending):
   the weight at 231. The rule of *wfq interface*, Fabric reset, that a cut
   weight write completes in whole or not at all, therefore holds on the
   repaired RTL and not on release 1.3's layout.
-- The current commit's layout (run r59) misses the clock transition of
-  60 ps at TT at four register clock pins of one leaf net (80.3 ps), and
-  the clock-layer bar, with 4 violations on 2 trunk nets that the trunk
-  stage's repair rounds did not bring back.
-- The record holds release 1.3's figures; the current commit's layout has
-  not been recorded.
-- The block places 56,819 standard cells on the current commit's layout
-  (run r59) and 54,574 on release 1.3's, against about 47,000, judged by
-  the project's own check. It is a size target, not part of the
-  completion criterion.
+- The last finished layout of the repaired RTL (run r64, flow of commit
+  e89c4a1) misses hold at FF by 3.55 ps on one endpoint and the clock
+  transition of 60 ps at TT at one register clock pin (82.1 ps). The
+  current commit's clock-tree stage checks the leaf reach again after
+  legalization; no layout of it has been routed, and nothing in the flow
+  yet mends the hold miss.
+- The block places 57,515 standard cells on run r64's layout and 54,574 on
+  release 1.3's, against about 47,000, judged by the project's own check.
+  It is a size target, not part of the completion criterion.
 
 The attempts at the open items are told in [runs/runs.rst](runs/runs.rst),
 "Attempts at the open items", and the known weaknesses of the bench, the
@@ -227,7 +233,7 @@ Other targets:
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-trunks`, `flow-route`, `flow-eco`, `flow-final` | the flow in `build/flow`, each stage from the last one whose inputs changed; `flow-trunks` routes the clock trunks alone, writes `reports/trunk_lengths.txt` and routes again, in rounds of their own, the trunks that stray below M5, `flow-eco` extracts the routed wires and swaps Vt along the paths that miss |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/views` (LEF, Liberty and SPEF for SS and FF, netlists, SDC of each mode, GDS) |
-| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own; the sign-off step passes on SIGNOFF PASS, or on SIGNOFF OPEN, where every failed item has a row in `signoff/pending`; an own check that misses fails its step whether or not it has a row, so on the current commit's layout the clock-layer and targets steps fail |
+| `make signoff` | the flow to GDS, `signoff run signoff/wfq.toml` and every own check below, each check and its failing cases as steps of their own; the sign-off step passes on SIGNOFF PASS, or on SIGNOFF OPEN, where every failed item has a row in `signoff/pending`; an own check that misses fails its step whether or not it has a row, so on run r64's layout the targets step fails on the size |
 | `make check-floorplan`, `test-check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains, and its failing cases |
 | `make check-scan`, `test-check-scan` | scan shift simulation of the final netlist through every chain, and a broken chain |
 | `make check-reset`, `test-check-reset` | core reset of the final netlist in Icarus from random words in all 12 macros, with a full heap before the reset, and a run whose heap macros keep their contents |
