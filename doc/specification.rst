@@ -600,13 +600,17 @@ centre, one for each group of such registers within 10 um of the farthest.
 Where every register of a net stands that far, the largest group keeps the
 net's own leaf buffer, moved to the group's centre, and each other group
 gets a buffer of its own, so no leaf buffer is left far from all its
-registers. The split runs before the tree's buffers are legalized; on run
-r62's tree no register stands more than 22.2 um from its leaf buffer after
-legalization. A leaf net routes on M2 to M4, and a long branch there can detour: in run
-r51 six registers 26 um from their buffer hung on about 70 um of M3 and
-read 126.7 ps of clock transition at TT, where sign-off allows 60 ps. On
-r51's tree the split adds 50 leaf buffers; on run r62's it adds 51 and
-moves 2.
+registers. The split runs on the places that the tree builder gives the
+buffers, and again, up to three times, after the clock-tree stage's last
+legalization and trunk spacing, each time on the buffers legalized and
+spaced anew; legalization alone moves a leaf buffer by 2 um or more, and
+in run r64, with one split only, it took a register to 22.1 um from its
+buffer, whose clock pin then read 82.1 ps at TT. A leaf net routes on M2
+to M4, and a long branch there can detour: in run r51 six registers 26 um
+from their buffer hung on about 70 um of M3 and read 126.7 ps of clock
+transition at TT, where sign-off allows 60 ps. On run r64's placement the
+first split adds 51 leaf buffers and moves 2, and the checks after
+legalization add 14 and then 1 (run r65's clock-tree stage).
 
 These far-register buffers lengthen their trunk net, and on the heap's
 level-5 gates two of them take an ICGx3's net to about 105 ps at SS (run
