@@ -66,7 +66,7 @@ $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
 
 # Clock tree, with setup and hold repair
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/place.odb flow/lib/cts.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/place.odb flow/lib/cts.tcl flow/lib/leaf_reach.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
 	@$(FLOW_LOG) "clock tree" $(FLOW_BUILD)/cts.log $(FLOW_OPENROAD) flow/lib/cts.tcl
@@ -74,7 +74,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
 
 # Global routing, which stops on overflow
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.odb flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/cts.odb flow/lib/grt.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/cts.odb flow/lib/grt.tcl flow/lib/leaf_reach.tcl flow/lib/hold_recovery.tcl flow/lib/clocks.tcl flow/lib/clock_slews.tcl flow/lib/trunk_spacing.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 	@$(FLOW_LOG) "global routing" $(FLOW_BUILD)/grt.log $(FLOW_OPENROAD) flow/lib/grt.tcl
@@ -103,7 +103,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/trunks.odb $(FLOW_BUILD)/route.stamp
 # Timing repair on the routed database
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/route.odb flow/lib/eco_open.tcl flow/lib/eco_timing.tcl flow/lib/eco.tcl \
-	  flow/wfq/eco.tcl flow/lib/post_place.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
+	  flow/wfq/eco.tcl flow/lib/post_place.tcl flow/lib/clocks.tcl flow/lib/hold_recovery.tcl $(FLOW_TIMING) $(FLOW_BACKEND)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.stamp
 	@$(FLOW_LOG) "routed timing" $(FLOW_BUILD)/eco_timing.log $(FLOW_OPENROAD) flow/lib/eco_timing.tcl

@@ -143,8 +143,11 @@ if {[eco_misses] == 0} {
   exit
 }
 
-if {!$eco_reroute} {
-  puts "eco: [eco_misses] misses left after the Vt swaps; resizing and buffering are off (eco_reroute 0)"
+# Delay cells for the hold misses that the Vt swaps leave, where the path
+# is already at the slowest Vt
+set hold_top_up [expr {$eco_hold_top_up_cells > 0 && [sta::worst_slack -corner fast -min] < 0}]
+if {!$eco_reroute && !$hold_top_up} {
+  puts "eco: [eco_misses] misses left after the Vt swaps, none of them hold; resizing and buffering are off (eco_reroute 0)"
   eco_write vt_swap_summary.txt
   exit
 }
@@ -184,6 +187,10 @@ if {$eco_reroute} {
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $cts_hold_buffer_percent
+}
+if {$hold_top_up} {
+  set hold_estimate 0
+  top_up_hold fast $eco_hold_margin $eco_vt_setup_room $cts_hold_cells $eco_hold_top_up_cells eco_hold
 }
 
 # Legalize only the new and resized cells: the rest stay locked in place
@@ -253,6 +260,13 @@ if {[llength $unguided] > 0} {
   error "eco: [llength $unguided] nets to route again have no guides, such as [lrange $unguided 0 4]"
 }
 set_routing_layers -signal [join $route_signal_layers -]
+
+# Take the trunks' guides off, as the detailed routing stage does, so that
+# the router keeps their wires as routed
+lassign [clock_nets $cts_clock_ports] trunk_nets leaf_nets
+foreach net $trunk_nets {
+  $net clearGuides
+}
 
 # Route. Detailed routing can stop on a pin without an access point on a net
 # that kept its wires (DRT-1231), so remove that net's wires and route again.

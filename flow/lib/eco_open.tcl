@@ -5,6 +5,8 @@ source flow/wfq/backend.tcl
 source flow/wfq/clock.tcl
 source flow/wfq/eco.tcl
 source flow/lib/kit.tcl
+source flow/lib/clocks.tcl
+source flow/lib/hold_recovery.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]

@@ -7,6 +7,7 @@ source flow/lib/kit.tcl
 source flow/lib/clocks.tcl
 source flow/lib/clock_slews.tcl
 source flow/lib/trunk_spacing.tcl
+source flow/lib/leaf_reach.tcl
 set_thread_count $flow_threads
 set out $::env(FLOW_BUILD)
 set reports [file join $out reports]
@@ -121,6 +122,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
   -max_buffer_percent $cts_hold_buffer_percent
 recover_hold_cells [new_hold_cells $hold_before] $cts_hold_margin $cts_setup_margin {}
 detailed_placement
+check_leaf_reach $cts_clock_ports grt
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports grt_pre_electrical.rpt]
 
@@ -159,6 +161,7 @@ repair_design_all_modes -slew_margin $grt_slew_margin -cap_margin $grt_cap_margi
 global_route -start_incremental
 detailed_placement
 space_trunk_cells $cts_clock_ports
+check_leaf_reach $cts_clock_ports grt
 check_placement -verbose
 tee -file [file join $reports grt_incremental.rpt] [list global_route -end_incremental -verbose]
 set channel [open [file join $reports grt_incremental.rpt]]
@@ -181,6 +184,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
 global_route -start_incremental
 detailed_placement
 space_trunk_cells $cts_clock_ports
+check_leaf_reach $cts_clock_ports grt
 check_placement -verbose
 tee -file [file join $reports grt_incremental_2.rpt] [list global_route -end_incremental -verbose]
 set channel [open [file join $reports grt_incremental_2.rpt]]
@@ -210,6 +214,7 @@ for {set round 1} {$round <= $grt_final_repair_rounds} {incr round} {
   global_route -start_incremental
   detailed_placement
   space_trunk_cells $cts_clock_ports
+  check_leaf_reach $cts_clock_ports grt
   check_placement -verbose
   set route_report_file [file join $reports grt_incremental_final_$round.rpt]
   tee -file $route_report_file [list global_route -end_incremental -verbose]

@@ -23,12 +23,22 @@ proc new_hold_cells {before} {
   }]
 }
 
-# Estimate the wires of a cell's input and output nets again
+# Estimate the wires of a cell's input and output nets again. A session that
+# reads its parasitics from a file sets hold_estimate to 0, since the
+# estimator aborts the session where no estimate was made first; the changed
+# nets then have no parasitics until they are extracted again.
+set hold_estimate 1
+proc estimate_net {net} {
+  if {$::hold_estimate} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
 proc estimate_cell_nets {inst} {
   foreach pin {A Y} {
     set net [[$inst findITerm $pin] getNet]
     if {$net ne "NULL"} {
-      est::estimate_parasitic_net [sta::find_net [$net getName]]
+      estimate_net $net
     }
   }
 }
@@ -94,7 +104,7 @@ proc take_out_cell {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  est::estimate_parasitic_net [sta::find_net [$input getName]]
+  estimate_net $input
   return $record
 }
 
@@ -184,4 +194,91 @@ proc recover_hold_cells {cells hold_margin setup_margin ladder} {
   # Connect the power pins of any cell put back
   global_connect
   puts "hold recovery: [llength $cells] hold cells, $removed taken out, $resized made smaller"
+}
+
+# Put delay cells in front of each endpoint whose hold slack stays under the
+# margin after the resizer's hold repair, which can end with endpoints left
+# under it (RSZ-0064). Each endpoint whose setup slack has room gets a delay
+# cell of the ladder at its pin: the smallest that brings it to the margin,
+# or the largest that setup allows and then another, up to a number of cells
+# an endpoint. The cells stand at their pins and are legalized later; their
+# nets are estimated as hold_estimate says. Returns the new cells' names.
+proc top_up_pin_slacks {pin} {
+  list [get_property $pin slack_min] [get_property $pin slack_max]
+}
+
+proc top_up_hold {scene hold_margin setup_room ladder max_cells prefix} {
+  global top_up_index
+  if {![info exists top_up_index]} {
+    set top_up_index 0
+  }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set names {}
+  set added {}
+  set skipped {}
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $hold_margin -sort_by_slack] {
+    set pin [lindex [[$end path] pins] 0]
+    set load [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$load eq "" || $load eq "NULL"} {
+      lappend skipped "[get_full_name $pin] (a port)"
+      continue
+    }
+    lappend names "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  foreach name $names {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name mterm_name
+    set load [[$block findInst $inst_name] findITerm $mterm_name]
+    set pin [sta::find_pin $name]
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set cells 0} {$cells < $max_cells} {incr cells} {
+      lassign [top_up_pin_slacks $pin] hold setup
+      if {$hold >= $hold_margin} break
+      if {$setup < $setup_room} {
+        lappend skipped [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+        break
+      }
+      set input [$load getNet]
+      set inst [odb::dbInst_create $block [$db findMaster [lindex $ladder 0]] "${prefix}_$top_up_index"]
+      set output [odb::dbNet_create $block "${prefix}_net_$top_up_index"]
+      incr top_up_index
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      $load disconnect
+      $load connect $output
+      estimate_cell_nets $inst
+      set kept ""
+      foreach size $ladder {
+        if {[[$inst getMaster] getName] ne $size} {
+          $inst swapMaster [$db findMaster $size]
+          estimate_cell_nets $inst
+        }
+        lassign [top_up_pin_slacks $pin] new_hold new_setup
+        if {$new_setup < $setup_room} break
+        set kept $size
+        if {$new_hold >= $hold_margin} break
+      }
+      if {$kept eq ""} {
+        take_out_cell $inst
+        lappend skipped [format "%s (hold %.1f ps, setup %.1f ps with the smallest cell)" $name $new_hold $new_setup]
+        break
+      }
+      if {[[$inst getMaster] getName] ne $kept} {
+        $inst swapMaster [$db findMaster $kept]
+        estimate_cell_nets $inst
+      }
+      lappend added [$inst getName]
+    }
+  }
+  global_connect
+  puts "hold top-up: [llength $names] endpoints under $hold_margin ps, [llength $added] delay cells added"
+  foreach line $skipped {
+    puts "hold top-up: left $line"
+  }
+  return $added
 }

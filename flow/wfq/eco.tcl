@@ -10,6 +10,11 @@ set eco_vt_passes 4
 set eco_vt_paths 2000
 set eco_vt_setup_room 30
 
+# Delay cells at each endpoint under the hold margin after the Vt swaps, up
+# to this many an endpoint, where its setup slack keeps eco_vt_setup_room;
+# only when the fast corner misses hold. 0 leaves them out.
+set eco_hold_top_up_cells 3
+
 # Detailed routing tries, each after a pin without an access point
 set eco_route_tries 4
 
