@@ -60,6 +60,114 @@ def def_via_uses(path):
     return counts
 
 
+def lef_widths(path):
+    """Default width of each routing layer of a technology LEF, in um."""
+    with open(path) as lef:
+        text = lef.read()
+    widths = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+        if re.search(r"^\s*TYPE\s+ROUTING\s*;", match.group(2), re.M):
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(2), re.M)
+            if width:
+                widths[match.group(1)] = float(width.group(1))
+    return widths
+
+
+def short_end_segments(path, widths):
+    """Boxes of the regular wiring's end segments that are shorter than their wire's width and end
+    on a point with its own extension, and of the segments that they join, in DEF units.
+
+    KLayout's DEF reader joins such a segment into the one before it ("Joining
+    path ... because of short-edged begin or end segments") and loses the
+    metal that the extensions give: in run r66, whose routed-database stage
+    had routed again, four stubs of 3 nm on M2 with an extension of 0 took
+    the extension of the segment before them out of the GDS. Writing each
+    such segment and the one before it again as boxes, with the extensions
+    of the database, puts that metal back. A via moves the wire to the via's other
+    layer, read from the two digits of its name.
+    """
+    with open(path) as definition:
+        text = definition.read()
+    units = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
+    section = re.search(r"^NETS\s.*?^END NETS", text, re.S | re.M)
+    boxes = []
+    if section is None:
+        return units, boxes
+    tokens = re.findall(r"[();]|[^\s();]+", section.group(0))
+    index = 0
+    layer = None
+    points = []
+
+    def finish():
+        # Judge the first and the last segment of the path just read
+        if layer is None or layer not in widths or len(points) < 2:
+            return
+        half = widths[layer] * units / 2
+
+        def segment(start, end):
+            (x0, y0, e0), (x1, y1, e1) = start, end
+            e0 = half if e0 is None else e0
+            e1 = half if e1 is None else e1
+            if y0 == y1:
+                low, high = (x0 - e0, x1 + e1) if x0 <= x1 else (x1 - e1, x0 + e0)
+                boxes.append((layer, low, y0 - half, high, y0 + half))
+            elif x0 == x1:
+                low, high = (y0 - e0, y1 + e1) if y0 <= y1 else (y1 - e1, y0 + e0)
+                boxes.append((layer, x0 - half, low, x0 + half, high))
+
+        ends = [(0, 1, 2)]
+        ends.append((len(points) - 1, len(points) - 2, len(points) - 3))
+        for end, joint, beyond in ends:
+            (x0, y0, e0), (x1, y1, _) = points[end], points[joint]
+            if e0 is None or abs(x1 - x0) + abs(y1 - y0) >= 2 * half:
+                continue
+            # The short segment, and the one that it joins with the extension
+            # at the joint that the reader loses
+            segment(points[end], (x1, y1, None))
+            if 0 <= beyond < len(points) and beyond != end:
+                segment((x1, y1, None), (points[beyond][0], points[beyond][1], None))
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "FIXED", "COVER", "NEW", "NOSHIELD"):
+            finish()
+            layer = tokens[index + 1]
+            points = []
+            index += 2
+            continue
+        if token in (";", "-", "+") or token in ("RECT", "VIRTUAL"):
+            finish()
+            layer = None
+            points = []
+            if token in ("RECT", "VIRTUAL"):
+                # Skip the shape that follows, which is no path point
+                while index < len(tokens) and tokens[index] != ")":
+                    index += 1
+            index += 1
+            continue
+        if token == "(" and layer is not None:
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) >= 2 and all(re.match(r"^(\*|-?\d+)$", value) for value in values):
+                x = points[-1][0] if values[0] == "*" and points else (0 if values[0] == "*" else int(values[0]))
+                y = points[-1][1] if values[1] == "*" and points else (0 if values[1] == "*" else int(values[1]))
+                extension = int(values[2]) if len(values) > 2 and values[2] != "*" else None
+                points.append((x, y, extension))
+            index = close + 1
+            continue
+        via = re.match(r"^VIA(\d)(\d)", token)
+        if via and layer is not None:
+            low, high = f"M{via.group(1)}", f"M{via.group(2)}"
+            # A via ends the path on this layer and starts one on the other
+            last = points[-1] if points else None
+            finish()
+            layer = high if layer == low else low
+            points = [(last[0], last[1], None)] if last else []
+        index += 1
+    finish()
+    return units, boxes
+
+
 def multiplicities(layout, top):
     """How often each cell occurs in the flattened top."""
     called = set(top.called_cells()) | {top.cell_index()}
@@ -153,6 +261,21 @@ for name, count in sorted(via_uses.items()):
                       "so the reader dropped it")
 print(f"stream: {sum(via_uses.values())} vias of {len(via_uses)} kinds in the DEF's wiring, "
       f"{sum(via_made.values())} in the stream")
+
+# Put back the metal of the short end segments that the reader joins away
+units, stubs = short_end_segments(arguments.def_file, lef_widths(arguments.lef[0]))
+layer_index = {}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name:
+        layer_index.setdefault(info.name, index)
+scale = 1 / (units * layout.dbu)
+for name, x0, y0, x1, y1 in stubs:
+    if name not in layer_index:
+        errors.append(f"a short end segment on {name}, which the layout has no layer for")
+        continue
+    top.shapes(layer_index[name]).insert(db.Box(round(x0 * scale), round(y0 * scale), round(x1 * scale), round(y1 * scale)))
+print(f"stream: {len(stubs)} boxes written again for short end segments of the wiring and their neighbours")
 
 # Empty every master, so that a cell's only layout is its library's and a
 # macro without one stays a black box
