@@ -268,6 +268,26 @@ foreach net $trunk_nets {
   $net clearGuides
 }
 
+# Keep a copy of the wire of every net that is not to be routed again. The
+# router writes back the wiring of every net, and of the nets that it read
+# from a database it had not routed in that session it wrote back the wires
+# without their minimum-area and enclosure patches: on run r66's repaired
+# database 466 of the 101,718 patches of run r65's were left, and sign-off's
+# DRC read 15,226 V1 enclosures by M2 under 5 nm. Each copy goes back after
+# routing, in the net's global wire until then.
+set kept_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[$net getGlobalWire] ne "NULL"} {
+    error "eco: [$net getName] already has a global wire"
+  }
+  [odb::dbWire_create $net 1] append $wire
+  lappend kept_wires $net
+}
+puts "eco: [llength $kept_wires] wires kept as they were routed"
+
 # Route. Detailed routing can stop on a pin without an access point on a net
 # that kept its wires (DRT-1231), so remove that net's wires and route again.
 for {set try 1} {1} {incr try} {
@@ -287,6 +307,17 @@ for {set try 1} {1} {incr try} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Put the kept wires back
+foreach net $kept_wires {
+  set copy [$net getGlobalWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append $copy
+  odb::dbWire_destroy $copy
+}
+puts "eco: [llength $kept_wires] wires put back as they were routed"
 
 # Stop on any signal net left without wires
 set open_nets {}
