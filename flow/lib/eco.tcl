@@ -268,13 +268,11 @@ foreach net $trunk_nets {
   $net clearGuides
 }
 
-# Keep a copy of the wire of every net that is not to be routed again. The
-# router writes back the wiring of every net, and of the nets that it read
-# from a database it had not routed in that session it wrote back the wires
-# without their minimum-area and enclosure patches: on run r66's repaired
-# database 466 of the 101,718 patches of run r65's were left, and sign-off's
-# DRC read 15,226 V1 enclosures by M2 under 5 nm. Each copy goes back after
-# routing, in the net's global wire until then.
+# Keep a copy of the wire of every net that is not to be routed again, in
+# the net's global wire, and put it back after routing, so that the router
+# changes only the nets that the repair changed. Whether the router alone
+# rewrites other nets' wires was not measured; the patches that run r66
+# lost went in the extraction below.
 set kept_wires {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
@@ -331,9 +329,15 @@ if {[llength $open_nets] > 0} {
   error "eco: [llength $open_nets] signal nets have no wires after detailed routing, such as [lrange $open_nets 0 4]"
 }
 
+# Write the database before the extraction: the extractor orders every
+# net's wiring into joined paths first, and the database written after it
+# in run r66 had 466 of the 101,718 minimum-area and enclosure patches of
+# run r65's, which sign-off's DRC read as 15,226 V1 enclosures by M2 under
+# 5 nm, and wire ends that the stream has to write again as boxes
+eco_write eco_summary.txt
+
 # Report the repaired timing from a fresh extraction
 extract_routed [file join $out eco.spef]
 eco_reports eco
 puts "eco: repaired timing"
 puts [read [open [file join $reports eco_summary.txt]]]
-eco_write eco_summary.txt
