@@ -252,7 +252,7 @@ proc added_row {name units} {
   if {[regexp {^(clkbuf|delaybuf)_} $name]} {
     return clock
   }
-  if {[regexp {^hold\d+$} $name]} {
+  if {[regexp {^(hold|eco_hold_)\d+$} $name]} {
     return hold
   }
   if {[regexp {^(input|output)\d+$|_port_buffer$} $name]} {
@@ -406,7 +406,7 @@ proc hold_sinks {inst} {
 }
 set hold_kinds [dict create SI 0 SE 0 macro 0 other 0 mixed 0]
 foreach inst [$block getInsts] {
-  if {![regexp {^hold\d+$} [$inst getName]]} continue
+  if {![regexp {^(hold|eco_hold_)\d+$} [$inst getName]]} continue
   set kinds [hold_sinks $inst]
   if {[llength $kinds] == 1} {
     dict incr hold_kinds [lindex $kinds 0]
