@@ -6,7 +6,8 @@ one hard block with 12 SRAM macros inside, connect its ports on all four edges,
 feed its M9 supply straps from your bumps, and time it with its own timing
 model or with its netlist, parasitics and constraints. The ports and registers
 are given in *wfq interface*, and the structure in *wfq specification*. The
-design is not signed off, and the open items stand in the README.
+design is signed off as release 1.4, and the open items stand in the
+README.
 
 Pins
 ----
@@ -55,7 +56,8 @@ The macros were taken at 4 mW for each fakeram_256x64, 2 mW for each
 fakeram7_128x64 and 1 mW for each fakeram_32x46. The block's limit is 2% of
 the supply on each rail, and your own drop adds to it, so the share you keep
 for the top must leave the block its 2%. Run r46's sign-off, as the README
-gives it, found 1.35% on VDD and 1.31% on VSS, both at the level-6 macros.
+gives it, found 1.35% on VDD and 1.31% on VSS, both at the level-6 macros,
+and release 1.4's run r66 VDD 1.35%, VSS 1.31%, both at the level-6 macrosTEXT.
 
 Clocks and resets
 -----------------
@@ -297,12 +299,11 @@ Known weaknesses
 * Release 1.3's views are built from the RTL before commit 82b02ab. In it a
   fabric reset that falls before the edge that ends the first data cycle of
   a ``WEIGHT`` write lets the core store bits 7 to 0 of what ``hwdata``
-  carries at that edge, against *wfq interface*, Fabric reset. Where your
-  fabric can, hold ``hwdata`` at the written word through that edge. The
-  repaired RTL is not laid out yet.
-* The block places 54,574 cells against about 47,000.
-* Hold is met by 5.6 ps at FF. Flat timing at your level can read hold a few
-  ps worse than the block alone.
+  carries at that edge, against *wfq interface*, Fabric reset. Take
+  release 1.4's views, whose RTL is repaired.
+* The block places 55,949 cells against about 47,000.
+* Hold is met by +4.29ABS ps at FF. Flat timing at your level can read
+  hold a few ps worse than the block alone.
 * The grid was chosen with a drop analysis that was run by hand and is not
   committed. Where the fine M5 straps over a macro only partly overlap one of
   its M4 supply pins, no via is placed.
@@ -324,8 +325,8 @@ cuts ``wfq_SS.lib`` short, where the read-back must stop.
 
 The views of release 1.3 were built from run r46's final database with
 ``make views`` and read back with ``make read-back-views``, in run r46's
-checkout. The figures
-below come from that read-back, apart from the FF and SS clock-to-output,
+checkout. Release 1.4's views were built from run r66's final database with ``make views``, and ``make read-back-views`` read them in r66's checkout; their figures were not entered here. The figures
+below come from release 1.3's read-back, apart from the FF and SS clock-to-output,
 which were read from the two Liberty files' tables (rising output, smallest
 load).
 

@@ -601,11 +601,10 @@ Where every register of a net stands that far, the largest group keeps the
 net's own leaf buffer, moved to the group's centre, and each other group
 gets a buffer of its own, so no leaf buffer is left far from all its
 registers. The split runs on the places that the tree builder gives the
-buffers, and again, up to three times, after the clock-tree stage's last
-legalization and trunk spacing, each time on the buffers legalized and
-spaced anew; legalization alone moves a leaf buffer by 2 um or more, and
-in run r64, with one split only, it took a register to 22.1 um from its
-buffer, whose clock pin then read 82.1 ps at TT. A leaf net routes on M2
+buffers, and again, up to three times, after every later legalization: the
+clock-tree stage's last one and each of the global-route stage's four, each
+time on the buffers legalized and spaced anew, since legalization and the
+trunk spacing move leaf buffers by 2 um and more. A leaf net routes on M2
 to M4, and a long branch there can detour: in run r51 six registers 26 um
 from their buffer hung on about 70 um of M3 and read 126.7 ps of clock
 transition at TT, where sign-off allows 60 ps. On run r64's placement the
@@ -762,11 +761,17 @@ to the smallest delay cell with which its loads keep the 5 ps hold margin at
 both corners, its driver loses no hold below that margin and no setup slack
 falls below the setup margin. The routed-database stage swaps cells to RVT
 along every hold path under the same 5 ps margin, where setup has 30 ps of
-room, as it swaps them to SLVT along setup paths under theirs. It neither
-resizes nor buffers, since its incremental routing left hundreds of
-violations in runs r12 and r20, and a split of the nets still over their
-transition limit, which mended them in trial r57s, left a layout that
-sign-off read with wires missing from the GDS and thousands of
+room, as it swaps them to SLVT along setup paths under theirs. Where the
+fast corner still misses hold after the swaps, it puts delay cells, up to
+three, before each endpoint under the 5 ps margin whose setup slack keeps
+30 ps, legalizes only those cells and routes only the nets that changed,
+with the trunks' guides taken off as in the detailed-routing stage, and
+writes its database before the extraction that reports the repaired
+timing, since the extractor orders the wiring into joined paths without
+the routing patches. It does not resize or buffer otherwise, since its incremental routing left
+hundreds of violations in runs r12 and r20, and a split of the nets still
+over their transition limit, which mended them in trial r57s, left a
+layout that sign-off read with wires missing from the GDS and thousands of
 routing-rule errors.
 
 In the flow's sessions, which load both corners, the fast corner gets the

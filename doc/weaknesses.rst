@@ -89,10 +89,10 @@ Layout and flow
   on run r49's five level-5 heap trunks. Why five trunks of one rule give a
   usage of 1,000 on one M6 edge was not found; the guides of a trunk that
   takes its route alone no longer reserve the rule's spacing.
-- The trunk stage's first routing leaves 35 stray trunks on run r64's
+- The trunk stage's first routing leaves 39 stray trunks on run r66's
   global routes, each with M4 jogs in the pin window of another trunk net,
   since the windows are openings that every net may use. The repair rounds
-  carry that work: in r64 eight rounds of 21 to 116 s took 35 to 0. A
+  carry that work: in r66 ten rounds of 1 to 135 s took 39 to 0. A
   round holds the other trunks as special nets with copies of their wires;
   the copies read no minimum-area patch, so a held landing or stub below
   minimum area is grown at both ends instead, which may keep a batch net
@@ -124,19 +124,23 @@ Layout and flow
 - The fanout limit of 32 stands for the pin wiring that the global-route
   estimate leaves out; how much that wiring adds on a net of 32 loads was
   not measured; run r60 tried 24 and was stopped in its trunk stage.
-- The far-register split runs where the tree builder put the leaf
-  buffers, and again after the clock-tree stage's last legalization and
-  trunk spacing (up to three times). The global-route stage's trunk
-  spacing moves trunk cells, leaf buffers among them, by up to 8 um, and
-  nothing checks the reach after it. In run r64, whose flow checked the
-  reach only once, legalization took one register from 19.9 to 22.1 um
-  from its leaf buffer, and its clock pin read 82.1 ps at TT against
-  60 ps and 89.0 ps at SS against 90. No layout of the second check has
-  been routed.
-- The routed-database stage repairs hold only by Vt swaps to RVT. In run
-  r64 one path to a tag-table macro's write-data input, already all RVT,
-  kept -3.55 ps of hold at FF, and the global-route stage's first hold
-  repair had stopped with RSZ-0064, which was not traced.
+- The far-register split and its checks after each legalization move or
+  add leaf buffers by distance alone, up to three passes a legalization;
+  where the third pass still moves a buffer, the reach after the last
+  legalization is not checked again. In run r66 the global-route stage's
+  checks found nothing to move, and the worst register clock pin read
+  39.8 ps at TT against 60 ps.
+- The routed-database stage's delay cells are chosen with no parasitics on
+  the nets that they change, since the session reads the routed
+  extraction from a file and the estimator aborts there; the stage's
+  extraction after routing is the first to time them. In run r66 two
+  endpoints got one HB1xp67 each and the extracted hold at FF read
+  +5.0 ps. Its detailed routing runs over the whole block (13 minutes in
+  r66). The extractor orders every net's wiring into joined paths and
+  drops the routing patches, so the stage writes its database before its
+  last extraction; any later step that extracts and then writes the
+  database would lose them again. Why the global-route stage's first hold
+  repair stops with RSZ-0064 was not traced.
 - The leaf buffers for far registers go only where a register is more than
   20 um from its leaf buffer. r51's slowest leaf branch was 26 um long, so
   a leaf net whose route detours within 20 um is not caught, and no check
@@ -153,7 +157,8 @@ Layout and flow
 - The macro inputs still had 1,172 hold cells on their worst paths in
   release 1.2, whose hold cells release 1.3 keeps, since the heap macros'
   inputs have too little setup to clock the macros earlier.
-- The routed-database stage changes Vt only. With resizing and buffering
+- Apart from the delay cells for hold, the routed-database stage changes
+  Vt only. With resizing and buffering
   on, its detailed routing left 504 violations after 64 passes (run r22),
   so transitions are repaired after global routing, and a transition that
   the global-route estimates pass and the routed wires miss stays a miss.
@@ -162,7 +167,10 @@ Layout and flow
   but after the stage's detailed routing OpenDB wrote every net's wiring in
   another form, and sign-off read that layout with 7 M2 wires missing from
   the GDS, DRC errors and routing-rule errors that r57's layout did not
-  have; the cause was not found, and the flow no longer holds the split.
+  have; the flow no longer holds the split. That stage wrote its database
+  after extracting the routed wires, which in run r66 dropped the routing
+  patches and left short path ends that the stream lost; the split was not
+  run again to see whether that was the whole cause.
 
 Runs and checks
 ---------------
@@ -173,21 +181,16 @@ Runs and checks
   failed on its bad input as it must. ``make signoff`` now runs each check's
   failing cases as a step of its own, and in run r30 every set ran and
   failed on its bad input.
-- The flow of the current commit is not release 1.3's (commit e73a77b):
-  placement rebuilds the ``scan_en`` tree after global placement (commit
-  bc0399f), the trunk stage makes the trunks' route alone without the
-  trunk rule (commit be5554b), and the clock tree, the global-route
-  stage and the trunk stage change as told above (commits d3775cc to
-  d6edff4). Run r51, of an earlier flow, reached GDS with 28 clock-layer
-  violations on 13 trunk nets, run r56 (flow of commit 0b87270) with 0,
-  run r59 (flow of commit a4e1a5c) with 4 on 2 trunk nets, and run r64
-  (flow of commit e89c4a1) with 0. r64 started from an empty build
-  folder, but its checkout moved along main between stages, and its trunk
-  rounds ran by hand before make took their result for the stage (see
-  *Runs*, "r64"). No layout of the current commit's clock-tree stage has
-  been routed. Release 1.2 is commit 3d95e64, and release 1.1 is commit a529870, whose
-  flow is that of commit fbb68dd. Release 1.1 was not rebuilt from commit
-  a529870 during runs r32 to r46, nor release 1.2 during runs r44 to r46.
+- Release 1.4's run r66 did not start from an empty build folder: its
+  clone started with a copy of run r65's, which had (commit 5c643a7), so
+  synthesis, floorplan and placement are r65's, whose inputs' contents
+  are the same; every stage from the clock tree on ran in r66, and its
+  routed repair and every stage after it ran four times, as the flow was
+  mended between the tries (see *Runs*, "r65 and r66"). A build of commit
+  18c4d0b from an empty folder was not made. Release 1.3 is commit
+  e73a77b, release 1.2 commit 3d95e64, and release 1.1 commit a529870,
+  whose flow is that of commit fbb68dd; none of them was rebuilt during
+  runs r47 to r66.
 - Release 1.3's run r46 ran on CPUs 7 to 14, release 1.2's run r43 on CPUs
   0 to 7, and r39 and r40 side by side on CPUs 7 to 14 and 0 to 6. Each
   stage pins its own thread count, so the split changes only the run time;
