@@ -102,7 +102,7 @@ the flow, the constraints or the RTL.
 | not released | 1587bcb | r39, 1587bcb | SIGNOFF PASS, `--release` PASS; named release 1.2 at first, not released for 64 clock-layer violations over the bar of 57 | r40's flow with the hold-cell recovery: 2,671 hold cells, 54,574 placed cells, setup +5.36 ps, hold +5.62 ps |
 | 1.2 | 3d95e64 | r43, 3d95e64 | SIGNOFF PASS, `--release` PASS | r39's flow with the trunk repair rounds: 4 clock-layer violations on 2 nets, setup +5.70 ps, hold +5.62 ps, 54,574 placed cells, 2,671 hold cells |
 | 1.3 | e73a77b | r46, e73a77b | SIGNOFF PASS, `--release` PASS | repair rounds until no trunk strays: 0 clock-layer violations, setup +6.11 ps, hold +5.62 ps, 54,574 placed cells, 2,671 hold cells, trunk stage 36 min |
-| 1.4 | RELCOMMIT | r66, 18c4d0b | SIGNOFF PASS, `--release` PASS | the repaired RTL of commit 82b02ab (fabric reset during a `WEIGHT` write); leaf reach checked after every legalization, delay cells for hold after routing: 0 clock-layer violations, setup +5.70 ps, hold +4.29 ps, TT clock transition 39.8 ps, 55,949 placed cells |
+| 1.4 | 1adee2b | r66, 18c4d0b | SIGNOFF PASS, `--release` PASS | the repaired RTL of commit 82b02ab (fabric reset during a `WEIGHT` write); leaf reach checked after every legalization, delay cells for hold after routing: 0 clock-layer violations, setup +5.70 ps, hold +4.29 ps, TT clock transition 39.8 ps, 55,949 placed cells |
 
 ## Targets and results
 
